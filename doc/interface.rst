@@ -37,7 +37,7 @@ Clocks and resets
      - out
      - Scan chain outputs. They read 0 outside shift.
 
-The core domain is in reset from the fall of ``rst_n`` until the second ``clk`` edge after its rise. The APB domain is in reset from the fall of ``presetn`` until the second ``pclk`` edge after its rise. The resets are independent, and either can be applied alone at any time.
+The core domain is in reset from the fall of ``rst_n`` until the second ``clk`` edge after its rise. The APB domain is in reset from the fall of ``presetn`` until the second ``pclk`` edge after its rise. The resets are independent, and either can be applied alone at any time. ``rst_n`` must stay low for at least 80 ns (four ``pclk`` cycles), so that the APB domain sees every core reset.
 
 While the core domain is in reset:
 

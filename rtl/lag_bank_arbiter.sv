@@ -23,6 +23,7 @@ module lag_bank_arbiter
   logic [LANES-1:0] after_last;
   logic [LANES-1:0] upper_req;
   logic [LANES-1:0] candidates;
+  logic [LANES-1:0] lower_candidate;
   logic [LANES-1:0] first_candidate;
 
   logic             csb;
@@ -41,13 +42,13 @@ module lag_bank_arbiter
   assign candidates = (|upper_req) ? upper_req : lane_req;
 
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      first_candidate[n] = candidates[n];
-      for (int m = 0; m < n; m++) begin
-        first_candidate[n] = first_candidate[n] & !candidates[m];
-      end
+    lower_candidate = '0;
+    for (int n = 1; n < LANES; n++) begin
+      lower_candidate[n] = lower_candidate[n-1] || candidates[n-1];
     end
   end
+
+  assign first_candidate = candidates & ~lower_candidate;
 
   assign lane_grant = host_req ? '0 : first_candidate;
 

@@ -1,5 +1,6 @@
 module lag_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit RESET_VALUE = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -11,7 +12,7 @@ module lag_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_stage <= '0;
+      sync_stage <= {STAGES{RESET_VALUE}};
     end else begin
       sync_stage <= {sync_stage[STAGES-2:0], d};
     end

@@ -1,0 +1,184 @@
+Verification
+============
+
+The link aggregator is verified at its top level by one self-checking testbench, ``lag_tb`` (``tb/lag_tb.sv``), with the reference model in the package ``lag_ref_pkg`` (``tb/lag_ref_pkg.sv``). Both are written from the interface chapter alone. The design is instantiated once as ``dut`` with its own parameters, and the bench uses only the ports of the interface chapter. It reaches into no hierarchy, uses no DPI and writes no files.
+
+Testbench structure
+-------------------
+
+The bench drives the host streams, the PHY lanes in both directions, the acknowledgment ports and APB. Behind the lanes and acknowledgment ports sits a behavioural model of the far end of the link, called the peer below, which keeps the same protocol as the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - host source
+     - Offers frames on ``s_axis``, at one word per cycle or with gaps. The byte lanes beyond ``tkeep`` on the last word carry random data.
+   * - host sink
+     - Takes words from ``m_axis`` with ``tready`` held high, random or held low, and checks frames against the peer's frames.
+   * - transmit PHY models
+     - Raise ``lane_tx_ready`` from a credit pattern at a rate in proportion to the lane's capacity, never from ``lane_tx_valid``. A lane of capacity 0 is always ready, so a block sent on it is seen at once.
+   * - peer receiver
+     - Collects the design's 68 halfwords per block on each transmit lane, checks the format and frame check sequence, keeps a 64-block receive window and releases blocks in order to the peer's host.
+   * - peer acknowledgments
+     - Form ``{base, bitmap}`` from the peer's receive window after every change and every duplicate, and every 256 cycles otherwise. Each value reaches ``ack_in`` a set delay later (200 cycles unless a test changes it), which stands for the round trip.
+   * - peer transmitter
+     - Cuts the peer's frames into blocks, sends them on the receive lanes under the same window, ``ack_limit`` and resend rules as the design (resend timeout 600 cycles), and applies ``ack_out`` after the same delay.
+   * - fault injection
+     - Loses, corrupts, cuts, duplicates and misaddresses blocks and acknowledgments in the peer, as listed for each run.
+   * - scoreboards and monitors
+     - Compare frames in both directions and check the protocol rules below. They live in ``lag_ref_pkg`` with the CRC, the block format and the peer's windows.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at the period given by ``+period_ns`` (12.8 ns by default). ``pclk`` runs at 20 ns from a start 3.7 ns later, so the two clocks drift against each other as in operation. The bench samples every output 0.5 ns before a rising edge of its clock and changes its inputs 0.5 ns after the edge. Results therefore do not depend on the order of events at the edge, which matters for netlists with zero-delay clock buffers.
+
+Every bench variable is set at time 0, and the run's random numbers come from a generator of its own seeded by ``+seed`` (1 by default). A netlist run with random initial flop values and a reseeded ``$urandom`` follows the same stimulus. No output is judged before ``rst_n`` has been low for two samples.
+
+Both resets are low for the first ten ``clk`` cycles of every run. The bench then writes the tone map, ``RESEND_TIMEOUT`` (400 cycles) and ``ACK_INTERVAL`` (256 cycles), writes ``TX_START`` and ``RX_START``, and sets ``CTRL.LINK_EN``. The peer's sequence numbers mirror the design's.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. The sign-off command builds the bench with Verilator and runs each entry once, with ``+period_ns=12.8`` added. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``BENCH FAIL`` and the cycle, and the run stops after 20 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Stimulus
+     - What it checks beyond the common checks
+   * - ``+test=workload``
+     - All four lanes at capacities 8, 6, 6 and 4, host frames of 224 to 512 words at one word per cycle, the first copy of every tenth block lost at the peer, 2% of the peer's first copies corrupted, acknowledgments after 200 cycles, peer frames of 224 to 512 words on the receive lanes.
+     - Mean cycles per new block at ``s_axis`` over 200 blocks after 80 blocks of warm-up is at most 32.
+   * - ``+test=core_reset``
+     - ``rst_n`` alone for 40 cycles in mid-traffic. A core register read during the reset, an APB write to ``TX_START`` and an ``s_axis`` word in the first cycle after the reset ends, then the restart sequence and traffic.
+     - Outputs and readies in reset, ``APB_STATUS`` bit 0, ``apb_pslverr`` on a core access in reset, the write taken or refused as a whole, reset values of the core registers, ``SCRATCH`` kept, no word accepted before ``LINK_EN``, traffic after the restart.
+   * - ``+test=apb_reset``
+     - ``presetn`` alone with an access open, then twelve core register writes cut by ``presetn`` at 0 to 11 ``pclk`` cycles into the access, all in mid-traffic.
+     - Traffic unaffected, ``SCRATCH`` reset and core registers kept, a cut write leaves its old or new value and changes no other register, a core read in the first cycle after the reset ends.
+   * - ``+test=errors``
+     - First phase: four corrupted payloads, two inverted frame check sequences, three headers corrupted onto a slot that another lane is filling, three blocks cut short, two headers beyond the window, two with a word count of 0 or 33, three duplicates and two groups of halfwords without a first halfword. Second phase, with ``ACK_INTERVAL`` at 0: one block in seven lost, 20% of the peer's acknowledgments lost and 20% replaced by older ones, 20% of ``ack_out`` lost, three acknowledgments with ``base`` after ``tx_next``.
+     - ``RX_CRC_ERRORS``, ``RX_DROPS`` and ``ACK_ERRORS`` exactly, and delivery without repeats of ``ack_out``.
+   * - ``+test=lane_stall``
+     - Transmit lane 3 stalled mid-block for 1500 cycles, then lane 2 stalled with its capacity set to 0. The peer's copy stalled on receive lane 1 until the block is delivered through another lane, then finished with a good frame check sequence, and the same on lane 2 finished inverted.
+     - At least 20 blocks reach the peer during each stall, each stalled copy ends inverted, and the stalled receive block is delivered through the take-over of its claim.
+   * - ``+test=host_stall``
+     - ``m_axis_tready`` low for 2500 cycles, then every ``ack_out`` lost until the backlog has drained. Then the peer's host stalls for 3000 cycles and its first reopening acknowledgment is lost.
+     - ``STATUS`` and ``RX_STATE`` during the first stall, a repeated acknowledgment within ``ACK_INTERVAL`` after the backlog, ``STATUS``, a full window in ``TX_STATE`` and ``ack_limit`` equal to the peer's ``rx_base`` during the second.
+   * - ``+test=wrap``
+     - ``TX_START`` 0xFFB0 and ``RX_START`` 0xFFC8, losses and corruption as in the workload, until both directions have passed 0x0000.
+     - The final state registers after the wrap.
+   * - ``+test=tonemap``
+     - Capacities 8, 4, 2 and 2 for 5000 cycles, lane 3 set to 0 mid-traffic, then two intervals of 1500 cycles with lane 2 at 0 in the second, followed through ``lane_interval_start``, then pulses every 1000 cycles.
+     - Each lane's share of blocks within half to one and a half times its share of the capacities, no block on a lane at capacity 0, and no gap over 900 cycles on lane 2 while the pulses hold the timer in interval 0.
+   * - ``+test=regs``
+     - Every register after reset, writes of all ones and of patterns, writes to read-only registers, the ignored address bits, ten unmapped addresses, counters after events, then ``LINK_EN`` cleared in mid-traffic and set again with new starting numbers.
+     - Reset values, field widths, access types, ``apb_pslverr`` on unmapped addresses without side effects, clear on any write, ``TX_STATE`` and ``RX_STATE`` loaded when ``LINK_EN`` rises, and outputs while the link is disabled.
+   * - ``+test=frames``
+     - Frames of 1 to 72 words in both directions with every ``tkeep`` ending, back to back. Then 40 peer frames (48 blocks) received with ``m_axis_tready`` low and released at once.
+     - Cutting of frames into blocks, ``tkeep`` and ``tlast``, and ``m_axis_tvalid`` high in every cycle of the 820-word release.
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random starting numbers and five phases of random stress: host gaps, random ``m_axis_tready`` and ``ack_out_ready``, PHY ready drops, lane stalls on both sides, losses, corruption, duplicates, stale and out-of-range acknowledgments, acknowledgment delays from 20 to 220 cycles, capacity changes including lanes at 0, and stalls of the peer's host.
+     - The common checks under overlapping stresses.
+
+A run ends by stopping both hosts and waiting until every frame has arrived, every block is acknowledged and the lanes are idle. It then reads ``TX_STATE`` (``tx_base`` and ``tx_next`` equal to the last sequence handed out), ``RX_STATE`` (``ack_limit`` equal to that sequence and ``rx_base`` equal to the peer's next sequence), ``STATUS`` (link enabled only) and, where no restart came between, ``TX_RESENDS`` (copies sent minus blocks sent).
+
+Common checks
+-------------
+
+These checks are active in every run outside reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Frames to the peer
+     - Every frame accepted on ``s_axis`` reaches the peer's host once, in order, with its words and last byte count. Every block but the last of a frame holds 32 words and a byte count of 4, words beyond the count are 0, and the reserved header bits are 0.
+   * - Frames to the host
+     - Every frame of the peer leaves ``m_axis`` once, in order, with its words, ``tkeep`` of 4'b1111 on every word but the last and a valid ending on the last.
+   * - ``m_axis`` stability
+     - Once ``m_axis_tvalid`` is high without ``tready``, valid, data, ``tkeep`` and ``tlast`` hold in the next cycle while the link stays enabled.
+   * - Transmit lane stability
+     - In a cycle after ``lane_tx_ready`` was 0, ``lane_tx_valid`` holds, and a halfword that was valid holds its data and first flag.
+   * - Frame check sequence
+     - Every copy on a transmit lane ends with the correct or the inverted frame check sequence, never another value, and no block is cut short or has halfwords outside it.
+   * - Inverted copies
+     - A copy ends inverted only when its block was acknowledged before its last halfword, or another lane later started a copy of it. A copy ends inverted when an acknowledgment was taken more than 7 cycles (3 cycles to apply and 4 of slack for the lane's load ahead of the pins), or another lane's copy started more than 4 cycles, before its last payload halfword.
+   * - Sending rules
+     - A block goes out only after its last word was accepted, never at or beyond ``ack_limit + 64`` (taken from the last acknowledgment sent), and a copy after the first starts at least ``RESEND_TIMEOUT`` cycles after the last halfword accepted of an earlier copy.
+   * - Slot reuse
+     - ``s_axis`` accepts the first word of block s only after the peer has acknowledged block s - 64.
+   * - Capacity 0
+     - A lane whose capacity is 0 starts at most two more blocks after the capacity fell to 0 (blocks already given to it), and none at all when it was 0 from the start of the link.
+   * - Acknowledgment latency
+     - With ``ack_out_ready`` held high, the block of a good copy that holds the claim of its slot is covered by ``ack_out`` at most 5 cycles after its last halfword.
+   * - Acknowledgment contents
+     - ``ack_out_base`` never moves back, and ``ack_out`` never covers a block of which no good copy was sent.
+   * - ``ack_out`` stability
+     - A value not taken holds in the next cycle.
+   * - Repeats
+     - With ``ACK_INTERVAL`` not 0 and ``ack_out_ready`` high, ``ack_out_valid`` is high at most ``ACK_INTERVAL + 4`` cycles after the last transfer.
+   * - Reset
+     - In core reset, from the fall of ``rst_n`` to the second edge after its rise, the readies of ``s_axis``, the receive lanes and ``ack_in`` are 0 and ``m_axis_tvalid``, ``lane_tx_valid``, ``lane_tx_first`` and ``ack_out_valid`` are 0. In APB reset ``apb_pready`` and ``apb_pslverr`` are 0. ``ack_in_ready`` is 1 outside core reset.
+   * - Link disabled
+     - From two cycles after ``LINK_EN`` is known to be 0, ``s_axis_tready``, ``m_axis_tvalid`` and ``ack_out_valid`` are 0 and no lane starts a halfword or a block.
+   * - APB timing
+     - An access to the APB domain ends in its first access cycle, and one to the core domain within 12 ``pclk`` cycles.
+   * - Scan
+     - ``scan_out`` is 0.
+   * - Watchdog
+     - Every run stops with a failure after 40,000 (workload), 60,000 (random) or 50,000 cycles, and a drain that takes over 20,000 to 40,000 cycles fails.
+
+The peer also reports an ``ack_out_base`` after its own ``tx_next`` and a block received beyond its window.
+
+Figures
+-------
+
+Every run prints ``FIGURE cycles N``, its length in ``clk`` cycles. The other figures are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``block_cycles``
+     - workload
+     - Mean ``clk`` cycles per new block accepted on ``s_axis``, over 200 blocks after 80 blocks of warm-up.
+   * - ``m_axis_words_per_cycle``
+     - workload
+     - Words per cycle on ``m_axis`` over the same span.
+   * - ``tx_copies_per_block``
+     - workload
+     - Copies sent per block, about 1.1 with one block in ten lost.
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - workload
+     - Bounds of the measured span, for the power window.
+   * - ``ack_errors``
+     - errors
+     - Acknowledgments sent with ``base`` after ``tx_next``.
+   * - ``lane0_share_percent`` to ``lane3_share_percent``
+     - tonemap
+     - Share of blocks of each lane at capacities 8, 4, 2 and 2.
+   * - ``lane2_longest_gap``
+     - tonemap
+     - Longest gap between blocks on lane 2 while the interval pulses hold interval 0.
+   * - ``m_axis_burst_words``
+     - frames
+     - Words released back to back after the stall.
+
+What is not checked
+-------------------
+
+- The scan ports in shift, and ``test_mode`` at 1.
+- The exact cycle at which a block becomes a resend candidate. Only the lower bound of ``RESEND_TIMEOUT`` is checked, and the upper bound of 1.25 times only through throughput and the drain time.
+- The order among resend candidates and the exact lane that the weighted round robin picks. Only shares over many blocks are checked.
+- A new ``ack_out`` after each duplicate header, which has no stated latency. The second phase of the errors run depends on it to finish.
+- Writes and core events in the same cycle on one counter, and an acknowledgment that frees a block in the cycle it is given to a lane. They cannot be placed from the ports, and the inverted-copy rule covers the second.
+- Whether ``RX_CRC_ERRORS`` counts a copy whose claim was taken over and which then fails. The specification says that its result is ignored, so the lane stall run does not read the counter.
+- Read-back of ``TONEMAP_COUNT`` at 0 or above 16, and of ``RESEND_TIMEOUT`` below 4, which the specification states only as behaviour.
+- The exact ``clk`` cycle at which ``LINK_EN`` takes effect, which is only known to lie within the APB write that sets it.
