@@ -119,7 +119,6 @@ module lag_tx_window
   assign port_valid = port_valid_raw & port_ready;
 
   // align stage
-  logic [15:0]       next_effective;
   logic [15:0]       distance;
   logic [1:0]        test_next;
   logic [1:0]        test_next_plus;
@@ -130,7 +129,6 @@ module lag_tx_window
   logic [WINDOW-1:0] from_next_plus;
   logic [WINDOW-1:0] from_base;
   logic [WINDOW-1:0] below_base;
-  logic [WINDOW-1:0] free_mask;
 
   // {distance below 128, below 64} of a block boundary from the acknowledgment base. The distance is split at bit 7
   // and the upper bits are compared for equality, to keep the carry chain short.
@@ -146,9 +144,8 @@ module lag_tx_window
   endfunction
 
   // a block completing in this cycle is already counted, because it is held when the apply stage runs, so both
-  // boundaries are tested and the result is selected late
-  assign next_effective = block_done ? tx_next_plus : tx_next;
-  assign distance = next_effective - port_base;
+  // boundaries are used and the result is selected late
+  assign distance = block_done ? (tx_next_plus - port_base) : (tx_next - port_base);
   assign test_next = window_test(tx_next, tx_next_upper_less, port_base);
   assign test_next_plus = window_test(tx_next_plus, tx_next_plus_upper_less, port_base);
   assign {distance_below_128, distance_below_64} = block_done ? test_next_plus : test_next;
@@ -175,37 +172,38 @@ module lag_tx_window
   assign below_base = block_done ? (from_next_plus ^ from_base ^ {WINDOW{tx_next_plus[5:0] >= port_base[5:0]}})
                                  : (from_next ^ from_base ^ {WINDOW{tx_next[5:0] >= port_base[5:0]}});
 
-  always_comb begin
-    if (distance_below_64) begin
-      free_mask = below_base | rotated;
-    end else if (distance_below_128) begin
-      free_mask = below_base & rotated;
-    end else begin
-      free_mask = '0;
-    end
-  end
-
+  // Both masks are registered with the class, and the apply stage selects between them, so the distance
+  // comparison drives two flops instead of the 64-bit mask.
   logic              align_valid;
-  logic [WINDOW-1:0] align_free;
+  logic              align_near;
+  logic              align_far;
+  logic [WINDOW-1:0] align_free_near;
+  logic [WINDOW-1:0] align_free_far;
   logic [15:0]       align_base;
   logic [15:0]       align_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       align_valid <= 1'b0;
+      align_near <= 1'b0;
+      align_far <= 1'b0;
     end else begin
       align_valid <= port_valid & link_on;
+      align_near <= distance_below_64;
+      align_far <= distance_below_128 & ~distance_below_64;
     end
   end
 
   always_ff @(posedge clk) begin
-    align_free <= free_mask;
+    align_free_near <= below_base | rotated;
+    align_free_far <= below_base & rotated;
     align_base <= port_base;
     align_distance <= distance;
   end
 
   // apply stage
   logic              apply;
+  logic [WINDOW-1:0] free_mask;
   logic [WINDOW-1:0] remaining;
   logic [WINDOW-1:0] take_hit;
   logic [WINDOW-1:0] taken_hit;
@@ -216,7 +214,8 @@ module lag_tx_window
   logic [9:0]        start_upper_plus;
 
   assign apply = align_valid;
-  assign remaining = apply ? (pending & ~align_free) : pending;
+  assign free_mask = ({WINDOW{align_near}} & align_free_near) | ({WINDOW{align_far}} & align_free_far);
+  assign remaining = apply ? (pending & ~free_mask) : pending;
 
   always_comb begin
     for (int slot = 0; slot < WINDOW; slot++) begin
