@@ -1,7 +1,7 @@
 package lag_pkg;
 
   // sizing
-  localparam int LANE_FIFO_DEPTH = 32;
+  localparam int LANE_FIFO_DEPTH = 16;
   localparam int LANES = 4;
   localparam int BANKS = 4;
   localparam int WINDOW = 64;

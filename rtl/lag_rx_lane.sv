@@ -189,14 +189,12 @@ module lag_rx_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-      header_seq <= '0;
       header_count <= '0;
       header_eof <= 1'b0;
       header_bytes <= '0;
     end else begin
       header_valid <= header_take && link_enable;
       if (header_take) begin
-        header_seq <= block_seq;
         header_count <= port_data[5:0];
         header_eof <= port_data[6];
         header_bytes <= port_data[9:8];
@@ -204,8 +202,10 @@ module lag_rx_lane
     end
   end
 
+  assign header_seq = block_seq;
+
   // claim ownership
-  // The answer to a header comes back one cycle after the request. When a
+  // the answer to a header comes back one cycle after the request. When a
   // first halfword arrives before or with the answer, the answer belongs to
   // the block that was cut and only counts for its end report.
   assign grant_current = claim_grant && answer_due && !answer_lost && !block_start;
@@ -274,7 +274,7 @@ module lag_rx_lane
     assign row_data[row] = row_entry;
   end
 
-  // A kill removes the newest block's entries by moving the write pointer
+  // a kill removes the newest block's entries by moving the write pointer
   // back, because they are always the youngest run in the queue.
   always_comb begin
     if (!link_enable) begin
@@ -295,7 +295,10 @@ module lag_rx_lane
       lane_rx_ready <= 1'b0;
     end else begin
       fill <= fill_next;
-      lane_rx_ready <= (fill_next <= READY_LIMIT);
+
+      // words leaving in this cycle are not subtracted, to keep lane_grant
+      // off the ready path
+      lane_rx_ready <= (fill + COUNT_WIDTH'(push) <= READY_LIMIT);
 
       if (!link_enable) begin
         write_pointer <= '0;

@@ -125,7 +125,7 @@ module lag_rx_release
   end
 
   // read issue
-  // Every read reserves a queue entry until its word leaves on m_axis, so
+  // every read reserves a queue entry until its word leaves on m_axis, so
   // the queue can never overflow while the host stalls.
   assign issue = active && (reserved != QUEUE_COUNT_WIDTH'(QUEUE_DEPTH));
   assign last_issue = issue && (word == active_last);

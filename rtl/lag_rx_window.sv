@@ -48,6 +48,13 @@ module lag_rx_window
   localparam int ROW_WIDTH = 6 + 1 + 2;
 
   logic                     link_enable_last;
+  logic                     link_settled;
+  logic                     base_stepped;
+  logic [LANES-1:0]         window_same;
+  logic [LANES-1:0]         window_stepped;
+  logic [LANES-1:0]         below_same;
+  logic [LANES-1:0]         below_stepped;
+  logic [LANES-1:0][5:0]    claim_slot;
   logic                     link_active;
   logic                     link_rise;
 
@@ -68,13 +75,11 @@ module lag_rx_window
   logic [LANES-1:0]         count_ok;
   logic [WINDOW-1:0]        slot_ending;
   logic [WINDOW-1:0]        slot_ending_good;
-  logic [WINDOW-1:0]        slot_settled;
   logic                     received_rise;
   logic [LANES-1:0]         eligible;
   logic [LANES-1:0]         found_busy;
   logic [LANES-1:0]         found_received;
   logic [LANES-1:0][1:0]    found_owner;
-  logic [LANES-1:0]         owner_ending;
   logic [LANES-1:0]         settled;
   logic [LANES-1:0]         claimable;
   logic [LANES-1:0]         duplicate;
@@ -93,7 +98,7 @@ module lag_rx_window
   logic [15:0]              idle_cycles;
   logic [63:0]              rotated;
 
-  assign link_active = link_enable && link_enable_last;
+  assign link_active = link_enable && link_enable_last && link_settled;
   assign link_rise = link_enable && !link_enable_last;
 
   // end reports by slot
@@ -110,29 +115,55 @@ module lag_rx_window
     end
   end
 
-  assign slot_settled = slot_busy & (slot_received | slot_ending_good);
+  // window position
+  // the lane shows the sequence from header halfword 0 on, a cycle before the
+  // request, so the distance to rx_base is registered for both values that
+  // rx_base can have in the request cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_stepped <= 1'b0;
+    end else begin
+      base_stepped <= link_active && block_released;
+    end
+  end
 
-  // A good end report is never overridden by a same-cycle claim, so the
-  // received set changes only here or on a release.
+  for (genvar n = 0; n < LANES; n++) begin : g_distance
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_same[n] <= 1'b0;
+        window_stepped[n] <= 1'b0;
+        below_same[n] <= 1'b0;
+        below_stepped[n] <= 1'b0;
+      end else begin
+        window_same[n] <= (distance[n][15:6] == '0);
+        window_stepped[n] <= (distance[n] != 16'd0) && (distance[n] <= 16'd64);
+        below_same[n] <= distance[n][15];
+        below_stepped[n] <= (distance[n] == 16'd0) || (distance[n] > 16'h8000);
+      end
+    end
+  end
+
+  // received set changes
+  // a good report overridden by a same-cycle claim only costs one extra
+  // acknowledgment
   assign received_rise = |(slot_busy & ~slot_received & slot_ending_good);
 
   // header decision
-  // Two in-window headers for one slot carry the same sequence and meet the
+  // two in-window headers for one slot carry the same sequence and meet the
   // same slot state, so the lower lane wins without waiting for its lookup.
   for (genvar n = 0; n < LANES; n++) begin : g_header
     logic [LANES-1:0] lower_match;
 
     assign header_slot[n] = header_seq[n][5:0];
     assign distance[n] = header_seq[n] - rx_base;
-    assign in_window[n] = (distance[n][15:6] == '0);
-    assign below[n] = distance[n][15];
+    assign in_window[n] = base_stepped ? window_stepped[n] : window_same[n];
+    assign below[n] = base_stepped ? below_stepped[n] : below_same[n];
     assign count_ok[n] = (header_count[n] != 6'd0) && (header_count[n] <= 6'(BLOCK_WORDS));
     assign eligible[n] = header_valid[n] && link_active && count_ok[n] && in_window[n];
     assign found_busy[n] = slot_busy[header_slot[n]];
     assign found_received[n] = slot_received[header_slot[n]];
     assign found_owner[n] = slot_owner[header_slot[n]];
-    assign owner_ending[n] = slot_ending[header_slot[n]];
-    assign settled[n] = slot_settled[header_slot[n]];
+    assign settled[n] = found_busy[n] && found_received[n];
     assign claimable[n] = eligible[n] && !settled[n];
     assign duplicate[n] = header_valid[n] && link_active && count_ok[n]
                           && (below[n] || (in_window[n] && settled[n]));
@@ -146,8 +177,7 @@ module lag_rx_window
     end
 
     assign grant[n] = claimable[n] && !(|lower_match);
-    assign take_over[n] = grant[n] && found_busy[n] && !found_received[n] && !owner_ending[n]
-                          && (found_owner[n] != 2'(n));
+    assign take_over[n] = grant[n] && found_busy[n] && !found_received[n] && (found_owner[n] != 2'(n));
   end
 
   always_comb begin
@@ -162,17 +192,19 @@ module lag_rx_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_grant <= '0;
+      claim_slot <= '0;
       claim_revoke <= '0;
       event_rx_drop <= '0;
     end else begin
       claim_grant <= grant;
+      claim_slot <= header_slot;
       claim_revoke <= revoke;
       event_rx_drop <= header_valid & ~grant & {LANES{link_active}};
     end
   end
 
   // slot states
-  // A claim wins over a same-cycle end or write report because those come
+  // a claim wins over a same-cycle end or write report because those come
   // from the lane that is losing the slot.
   always_comb begin
     for (int s = 0; s < WINDOW; s++) begin
@@ -235,8 +267,9 @@ module lag_rx_window
   end
 
   // descriptor rows
-  // Rows are written in the cycle after the claim from the lane's header
-  // registers, which hold their value for at least that cycle.
+  // rows are written in the cycle after the claim from the lane's header
+  // registers, which hold count, end of frame and byte count for at least
+  // that cycle.
   for (genvar s = 0; s < WINDOW; s++) begin : g_row
     localparam logic [5:0] SLOT = 6'(s);
 
@@ -249,7 +282,7 @@ module lag_rx_window
       row_write = 1'b0;
       row_source = '0;
       for (int n = 0; n < LANES; n++) begin
-        if (claim_grant[n] && (header_slot[n] == SLOT)) begin
+        if (claim_grant[n] && (claim_slot[n] == SLOT)) begin
           row_write = 1'b1;
           row_source = {header_count[n], header_eof[n], header_bytes[n]};
         end
@@ -274,10 +307,12 @@ module lag_rx_window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_enable_last <= 1'b0;
+      link_settled <= 1'b0;
       rx_base <= '0;
       rx_head_received <= 1'b0;
     end else begin
       link_enable_last <= link_enable;
+      link_settled <= link_enable && link_enable_last;
       if (link_rise) begin
         rx_base <= rx_start;
       end else if (link_active && block_released) begin
@@ -288,7 +323,7 @@ module lag_rx_window
   end
 
   // release descriptors
-  // The scan never runs more than the credits plus one block ahead of
+  // the scan never runs more than the credits plus one block ahead of
   // rx_base, so it cannot wrap onto a slot of the current window.
   assign send = link_active && (credits != '0) && slot_busy[scan_slot] && slot_received[scan_slot]
                 && slot_written[scan_slot];
@@ -338,7 +373,8 @@ module lag_rx_window
       ack_out_base <= '0;
       ack_out_bitmap <= '0;
     end else begin
-      ack_change <= link_rise || (link_active && (block_released || (|duplicate) || received_rise));
+      ack_change <= (link_enable && link_enable_last && !link_settled)
+                    || (link_active && (block_released || (|duplicate) || received_rise));
 
       if (!link_active || ack_load) begin
         ack_pending <= 1'b0;
