@@ -214,7 +214,7 @@ Acknowledgment input (``ack_in``)
      - Acknowledgment valid.
    * - ``ack_in_ready``
      - out
-     - 1 whenever the core is out of reset, so back-to-back acknowledgments never stall.
+     - 1 from the first cycle after the core domain leaves reset until the next core reset, so back-to-back acknowledgments never stall.
 
 An acknowledgment is applied as a whole. With ``d = base - tx_base`` and ``n = tx_next - tx_base``, both modulo 65536:
 

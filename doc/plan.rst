@@ -266,7 +266,7 @@ Word w of a block is in bank ``w % 4``, so every block touches every bank eight 
 Release read loop
 ~~~~~~~~~~~~~~~~~
 
-``lag_rx_release`` issues a read in cycle t from its own register. The macro samples the address at the end of cycle t, gives data after the falling edge of cycle t+1, and the arbiter registers it at the end of cycle t+1. The data cross the band back to the release unit and are written to its queue at the end of cycle t+2. A read is issued only while the queue has room for it and every read in flight, so the loop from the queue's level to a new entry is four cycles. The queue depth is that loop plus two, rounded up to the architecture's minimum of eight entries, so one more register on the path across the band still leaves the stream at one word per cycle.
+``lag_rx_release`` issues a read in cycle t from its own register. The macro samples the address at the end of cycle t, gives data after the falling edge of cycle t+1, and the arbiter registers it at the end of cycle t+1. The data cross the band back to the release unit and are written to its queue at the end of cycle t+2. A read is issued only while the queue has room for it and every read in flight, so the loop from the queue's level to a new entry is four cycles. The queue depth is that loop plus two, rounded up to a minimum of eight entries, so one more register on the path across the band still leaves the stream at one word per cycle.
 
 Round trip and resend timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
