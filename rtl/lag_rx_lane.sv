@@ -210,7 +210,6 @@ module lag_rx_lane
   // the block that was cut and only counts for its end report.
   assign grant_current = claim_grant && answer_due && !answer_lost && !block_start;
   assign grant_ended = claim_grant && answer_due && (answer_lost || block_start);
-  assign end_bad = block_end_valid && !block_end_good;
   assign kill = claim_revoke || end_bad;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,12 +234,14 @@ module lag_rx_lane
       block_end_valid <= 1'b0;
       block_end_slot <= '0;
       block_end_good <= 1'b0;
+      end_bad <= 1'b0;
       end_owned <= 1'b0;
       event_crc_error <= 1'b0;
     end else begin
       block_end_valid <= link_enable && ((check_now && requested) || cut);
       block_end_slot <= block_seq[5:0];
       block_end_good <= check_now && (crc == CRC_RESIDUE);
+      end_bad <= link_enable && ((check_now && requested) || cut) && !(check_now && (crc == CRC_RESIDUE));
       end_owned <= owned || grant_ended;
       event_crc_error <= link_enable && end_bad && (end_owned || grant_ended) && !claim_revoke;
     end
@@ -343,8 +344,11 @@ module lag_rx_lane
       request_bank <= '0;
       if (pop) begin
         request_bank[head_entry[1:0]] <= 1'b1;
-        {request_word, request_slot, request_index} <= head_entry;
       end
+
+      // the word is loaded whether or not it is popped, so the grant that
+      // opens the request reaches these registers only as their enable
+      {request_word, request_slot, request_index} <= head_entry;
     end else if (grant_current) begin
       request_current <= 1'b0;
     end
