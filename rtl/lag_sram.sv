@@ -10,7 +10,8 @@ module lag_sram (
 
   logic [31:0] unused_dout1;
 
-  // port 1 is never read
+  // port 1 is never read. Its clock follows clk so that the macro has no
+  // unclocked register pin, and csb1 keeps it idle.
   sky130_sram_2kbyte_1rw1r_32x512_8 #(
     .VERBOSE (0)
   ) u_macro (
@@ -21,7 +22,7 @@ module lag_sram (
     .addr0  (addr),
     .din0   (din),
     .dout0  (dout),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_dout1)

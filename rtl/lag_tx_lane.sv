@@ -344,7 +344,19 @@ module lag_tx_lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // serializer clock
+  // lane_tx_ready only opens this clock, so the port input meets the clock
+  // gate's enable and one register and no other logic.
+  logic serial_clk;
+
+  lag_clock_gate u_serial_gate (
+    .clk         (clk),
+    .enable      (lane_tx_ready),
+    .test_enable (scan_en),
+    .gated_clk   (serial_clk)
+  );
+
+  always_ff @(posedge serial_clk or negedge rst_n) begin
     if (!rst_n) begin
       serial_active <= 1'b0;
       serial_epoch <= 1'b0;
@@ -364,7 +376,7 @@ module lag_tx_lane
       lane_tx_valid <= 1'b0;
       out_crc <= 1'b0;
       out_slot <= '0;
-    end else if (lane_tx_ready) begin
+    end else begin
       crc <= crc_next;
       invert_low <= invert_low_next;
       lane_tx_valid <= produce;

@@ -1,0 +1,323 @@
+Physical design
+===============
+
+``lag`` is implemented flat on sky130hd. The eight payload banks set the shape of the block: each ``sky130_sram_2kbyte_1rw1r_32x512_8`` is 683.1 um by 416.54 um, so the macros take 2.28 mm2 against about 0.53 mm2 of standard cells. The transmit banks form a row along the north edge and the receive banks a row along the south edge, and all logic sits in the band between them, where every unit is within half a band height of the banks it uses. Data enter and leave on three sides: host streams on the west, PHY lanes on the east, acknowledgments and APB on the south. This chapter derives the floorplan, pins, power grid and constraints, and describes the flow that builds them through placement.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The starting utilization is the area of every instance of the synthesized netlist, macros included, over the core area, and it is 45%. The floorplan stage computes the outline from the netlist, so the figures below follow the synthesis in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macro area
+     - 8 x 683.1 um x 416.54 um
+     - 2.276 mm2
+   * - Standard cell area
+     - synthesis of the full RTL, about 66,700 cells
+     - 0.526 mm2
+   * - Core area
+     - 2.803 mm2 / 0.45
+     - 6.228 mm2
+   * - Core width
+     - square root of 1.5 x core area, rounded to whole 0.46 um sites
+     - 3056.24 um
+   * - Core height
+     - width / 1.5, rounded to whole 2.72 um rows
+     - 2037.28 um
+   * - Die
+     - core plus 10.12 um on the west and east and 10.88 um on the south and north, for the pins and the ends of the met5 straps
+     - 3076.48 um x 2059.04 um
+
+The core margin is a whole number of sites and rows, so the rows and the routing tracks keep their grid. The outline is recomputed on every run, and the floorplan check holds it to 45% within half a point and to an aspect of 1.5 within 0.01.
+
+Macro rows
+~~~~~~~~~~
+
+Each macro has its port-0 pins (address, data, mask) along one long edge on met4, its port-0 control pins (``clk0``, ``csb0``, ``web0`` and the upper address bits) on one short edge on met3, and the port-1 pins, which are tied off, on the other short edge and the far long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Banks, west to east
+     - Orientations
+     - Port-0 edge
+   * - north
+     - ``u_tx_arb0`` to ``u_tx_arb3``
+     - MY, R0, MY, R0
+     - south, facing the band
+   * - south
+     - ``u_rx_arb0`` to ``u_rx_arb3``
+     - R180, MX, R180, MX
+     - north, facing the band
+
+Neighbours are mirrored, so banks 0 and 1 turn their control edges towards the channel between them, and so do banks 2 and 3. The centre channel of each row gets the port-1 side pins of banks 1 and 2, and the outer short edges of banks 0 and 3 face the core boundary. Each macro is found by query (the unit above its ``u_sram/u_macro``) and placed FIRM.
+
+A row of four macros is 2732.4 um wide. A strip of at least 20 um of rows separates every outer macro edge from the core boundary, so that the port-1 tie cells sit next to their pins and the rows in the strip are long enough for taps. The west macros start 20.24 um (44 sites) inside the core, the east macros end at least 20 um from its east edge, and the three channels share the rest equally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Channel width
+     - (3056.24 - 2732.4 - 2 x 20.24) / 3, rounded to sites
+     - 94.45 um
+   * - North strip
+     - top edges lowered to the next 6.9 k + 0.8 um
+     - 25.66 um
+   * - South strip
+     - top edges raised to the next 6.9 k + 0.8 um
+     - 21.88 um
+   * - Centre band
+     - 2037.28 - 25.66 - 21.88 - 2 x 416.54
+     - 1156.66 um
+
+The macros' top edges lie 0.8 um above a multiple of 6.9 um in die coordinates. On this kit that alignment of the macro obstructions with the routing grid routed, where offsets of 2.5 um and 3.6 um overflowed, so each row is moved towards the band until its top edge is on it. Rows are cut 5 um around every macro (the halo), which keeps cells out of the pin escape. Soft placement blockages cover the six channels, which carry the south pins and the macros' side pins, so the global placer leaves them to the router and puts no logic cluster in their mouths.
+
+Centre band
+~~~~~~~~~~~
+
+The band holds all logic, about 0.53 mm2 in 3.5 mm2, so the placer is free to keep each unit near its banks and pins. The plan puts ``lag_tx_ingress`` and ``lag_rx_release`` at the west end beside the host pins, the lane units and their FIFOs at the east end beside the lane pins, the two windows in the south-east near the acknowledgment pins, and ``lag_regs`` and ``lag_tonemap`` in the south-west. No region constraint enforces this. The pins and the banks pull the units there, and the placed picture shows the result.
+
+Pin plan
+--------
+
+Pins sit on met3 on the east and west edges and on met2 on the south edge. Each group is spread evenly over its span, in bit order, at positions snapped to the routing tracks, and the floorplan stage stops if a span has fewer tracks than pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Span
+     - Pins
+   * - lanes transmit
+     - ``lane_tx_*``
+     - east
+     - north half of the band
+     - 76
+   * - lanes receive
+     - ``lane_interval_start``, ``lane_rx_*``
+     - east
+     - south half of the band
+     - 77
+   * - host transmit
+     - ``s_axis_*``
+     - west
+     - north half of the band
+     - 39
+   * - host receive
+     - ``m_axis_*``
+     - west
+     - south half of the band
+     - 39
+   * - APB
+     - ``pclk``, ``presetn``, ``apb_*``
+     - south
+     - west channel of the south row
+     - 83
+   * - clock and test
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - centre channel, first part
+     - 36
+   * - acknowledgment out
+     - ``ack_out_*``
+     - south
+     - centre channel, second part
+     - 82
+   * - acknowledgment in
+     - ``ack_in_*``
+     - south
+     - east channel
+     - 82
+
+Transmit lanes and the host transmit stream take the north half of their edges because their banks are in the north row, and the receive groups take the south half. The south pins route north through the channel above them. A channel of 94.45 um has 205 met2 and 102 met4 tracks. The centre channel carries 118 pins and the 12 tied port-1 pins of banks 1 and 2, and the west and east channels carry 83 and 82 pins and the 20 control pins of their two banks, all within half of the 307 tracks.
+
+Power grid
+----------
+
+The supplies are VPWR and VGND. The kit cells' VPWR and VPB pins and the macros' ``vccd1`` join VPWR, and VGND, VNB and ``vssd1`` join VGND.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - met1
+     - rails along the rows
+     - 0.48 um
+     - 2.72 um
+   * - met4
+     - vertical straps, VPWR and VGND 3.4 um apart
+     - 1.6 um
+     - 54.28 um (59 tracks), and one more pair in the east strip
+   * - met5
+     - horizontal straps, VPWR and VGND 3.4 um apart, from die edge to die edge
+     - 1.6 um
+     - 27.2 um (8 tracks)
+
+Vias join the rails to every met4 strap and every met4 strap to every met5 strap that crosses it. Over a macro the met4 straps stop 4 um short of it (a micron inside the row halo, so no rail is cut to a sliver), and the met5 straps pass over it and drop onto the met4 columns of its ``vccd1`` and ``vssd1`` rings. The straps of a pair lie close together, so that every row segment of a strap pitch or more, in the band, the channels and the strips beside the outer macros, meets both nets. The west pair stands 5 um inside the core and the extra east pair 5 um from the east edge, inside the 20 um strips.
+
+Each net is fed only at the ends of its met5 straps: the pdn stage puts a 5 um pin on met5 at both ends of every strap, on the west and east edges (74 straps a net). The static drop is estimated as follows, taking the logic at about 60 mW and each macro at the specification's 6 mW, about 110 mW or 61 mA in all. Spread over the core height that is 30 uA per um, so one strap carries 0.82 mA. A strap of 3056 um has 54 ohm (met5 at 17.8 mohm/um for 1.6 um), and fed from both ends with a uniform load it drops I R / 8 = 5.6 mV at its middle, 0.3% of 1.8 V. The met4 straps and the rails add well under a millivolt. The estimate leaves the 3% limit with a wide margin, which covers the concentration of current at the macros. The stage checks each net with ``check_power_grid`` and stops on any supply pin that is not connected.
+
+Clocking
+--------
+
+``clk`` (12.8 ns) clocks the core, the macros and every port but the APB ports. ``pclk`` (20 ns) clocks ``lag_regs``' APB side and is asynchronous to ``clk``. Both enter at the centre of the south edge. The clock trees are built in a later stage. Storage rows are gated by ``sky130_fd_sc_hd__sdlclkp`` cells behind ``lag_clock_gate``, which synthesis keeps as instantiated, with ``scan_en`` on their test enable. Until the trees exist, timing uses ideal clocks. The SDC sets propagated clocks once ``clock_tree_built`` is set, and the clock tree stage sources it again after the tree is built so that the port budgets count from the mean arrival of the tree.
+
+Constraints
+-----------
+
+Both modes name their clocks after the ports, set 0.4 ns (``clk``) and 0.6 ns (``pclk``) of setup uncertainty and 0.05 ns of hold uncertainty, drive every input with ``sky130_fd_sc_hd__buf_4``, and load the lane outputs with 20 fF and every other output with 10 fF. Cells and nets get 5% derates early and late, and the SRAM arcs 10%, because their Liberty is typical only.
+
+Port delays count from the mean clock arrival at the registers, through the sign-off's ``at_mean_arrival``, and minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode func
+     - Mode shift
+   * - ``lane_*``, ``lane_interval_start``
+     - 8.3 ns against ``clk``
+     - 10 ns against ``clk``
+   * - ``s_axis_*``, ``m_axis_*``
+     - 5.8 ns against ``clk``
+     - 10 ns against ``clk``
+   * - ``ack_*``
+     - 6.4 ns against ``clk``
+     - 10 ns against ``clk``
+   * - ``apb_*``
+     - 10 ns against ``pclk``
+     - 10 ns against ``pclk``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 10 ns against ``clk``
+     - 10 ns against ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 10 ns against ``pclk``
+     - 10 ns against ``pclk``
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - none (asynchronous or held)
+     - 10 ns against ``clk``
+   * - ``presetn``
+     - none (asynchronous)
+     - 10 ns against ``pclk``
+
+Mode func (``constraints/func.sdc``) holds ``test_mode`` and ``scan_en`` at 0 and times both clocks at their functional periods. The scan ports keep their shift budget in this mode because the first and last flop of each chain meet them once the chains are stitched. Mode shift (``constraints/shift.sdc``) holds both test inputs at 1 and runs both clocks at 40 ns, and every port has 10 ns against the clock of its domain. The resets act directly in shift and are timed like the other inputs.
+
+The kit's SRAM Liberty limits ``addr0``, ``wmask0`` and ``addr1`` to a 0.04 ns transition, which no cell can drive. The flow reads run-time copies of that Liberty without those limits, one for each corner under its own library name, and both SDC files set a 1.5 ns maximum transition on the design, the kit cells' own limit. The sign-off configuration lists these pins of every macro as macro pins held to the SDC's limit.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception bounds a path rather than removing it. Each ``set_max_delay`` is 12.8 ns with ``-ignore_clock_latency`` and comes with a ``set_false_path -hold`` on the same paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Modes
+     - Reason
+   * - from ``rst_n`` and ``presetn``
+     - func
+     - asynchronous resets into the first stages of their reset synchronizers
+   * - ``pclk`` to ``u_regs/u_request_sync/sync_stage_reg[0]/D``
+     - both
+     - first stage of the request synchronizer
+   * - ``clk`` to ``u_regs/u_acknowledge_sync/sync_stage_reg[0]/D``
+     - both
+     - first stage of the acknowledge synchronizer
+   * - from ``u_regs/held_addr_reg*``, ``held_write_reg`` and ``tm_wdata_reg*`` to ``clk``
+     - both
+     - held by the handshake from the rise of the request until the acknowledge returns, and read by the core only after its synchronized request (the held write data drive ``tm_wdata`` directly, and synthesis names their register after it)
+   * - from ``u_regs/core_rdata_reg*`` to ``pclk``
+     - both
+     - held from the acknowledge until the next request, and read by the APB side only after its synchronized acknowledge
+   * - ``clk`` to ``u_regs/u_core_reset_stretch/sync_stage_reg*/RESET_B``
+     - both
+     - the synchronized core reset clears the pclk-side reset synchronizer, whose release is synchronized there
+   * - ``clk`` to ``u_regs/u_core_ready_sync/sync_stage_reg[0]/D``
+     - shift
+     - with the reset synchronizers bypassed, ``rst_n`` reaches the synchronizer that carries the core reset state to ``pclk``
+
+In mode shift the last path starts at ``rst_n``, whose own budget of 10 ns leaves 2.8 ns of the 12.8 ns bound for the reset tree and the bypass. At global placement it misses by 1.5 ns (an estimate before repair), and it is open.
+
+The case analysis of the test inputs is the only other exception. The macros' port-1 clock pins are tied low, so they are the only unclocked register pins, and the placement check accepts exactly those.
+
+Flow
+----
+
+The flow is the team's own Tcl, one script per stage, run by make from ``flow/flow.mk``. Each stage reads the previous stage's database and writes its own, so any stage can be rerun alone. Settings are in ``flow/settings.tcl``, arranged by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - Yosys with read_slang, cell count by unit
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - outline, macros, blockages, rows, taps and endcaps, pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - grid, feed pins, ``check_power_grid``
+   * - ``ci-flow``
+     - ``flow/global_place.tcl``
+     - ``4_1_global.odb``
+     - scan flops, tie cells, checks, fanout buffering, global placement
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``4_place.odb``
+     - port buffers, ``repair_design``, detailed placement, timing, picture
+
+Outputs go to ``build/lag``, logs to ``build/lag/logs`` and reports to ``build/lag/reports``. Every OpenROAD run uses 4 threads (``FLOW_THREADS``). A stage reruns only when the content of its inputs changes: make compares a digest of the inputs (scripts, settings, SDC, the previous stage's output and the RTL file list) with the one stored beside the output, and rewrites it only when it differs, so a touched but unchanged file reruns nothing. ``make clean-flow`` removes the outputs.
+
+Synthesis
+~~~~~~~~~
+
+read_slang reads ``rtl/lag_pkg.sv`` and the other ``rtl/*.sv`` files with every instance kept as a module of its own. The units, ``lag_sram``, ``lag_sync`` and ``lag_reset_sync`` keep their level, so every cell carries the name of its unit and the constraints can name the synchronizers and macros by path. Everything else is flattened into its unit. Arrays are not inferred as memories (``--no-implicit-memories``), because a storage row written on its own gated clock cannot be mapped as one memory.
+
+The SRAM is a black box that takes its ports and parameters from the kit's model, and its parameters are removed from the instances before the netlist is written. Clock gate cells are kept as instantiated. Flops keep their RTL names as ``name_reg[bit]``. Mapping uses the ss_100C_1v60 Liberty, Kogge-Stone carry chains and ABC's delay-first mapping with buffering and sizing, and maps no adder cells ahead of ABC, because the default adder map and ABC script give ripple carries that are too slow at the slow corner. The kit's probe and lpflow cells are not used. ``reports/synth_units.txt`` gives cells and area by unit.
+
+Global placement
+~~~~~~~~~~~~~~~~
+
+Every flop is replaced by its scan twin of the same drive (``dfrtp`` by ``sdfrtp`` and so on). The scan enables join ``scan_en`` now, and each scan input is held on its flop's own output until the chains are stitched in a later stage. Tie cells are split so that each tied pin has its own. The stage then stops on any of these:
+
+- a warning while the SDC is read, which catches a pattern that matches nothing,
+- anything that ``check_setup`` reports (unconstrained endpoints, unclocked registers, loops, clocks), other than the tied port-1 clock pins of the macros,
+- a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
+- a supply pin on no net.
+
+The two test inputs get their port buffers here, by hand, because ``buffer_ports`` skips inputs under case analysis. Gain-based buffering then splits the reset and scan enable nets, each with thousands of pins, before placement, with the case analysis of ``scan_en`` lifted for that step because the resizer leaves a constant net alone. The placer runs at a target density of 0.5 on met1 to met4 routing, with the global-route adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 that routed a flat block with SRAMs on this kit. ``make place`` places timing-driven. Each timing-driven reweighting repairs the whole netlist virtually, which takes about eight minutes at this size, so ``make ci-flow`` places without it and stays within CI's time.
+
+Detailed placement
+~~~~~~~~~~~~~~~~~~
+
+Every other port gets a buffer from ``buffer_ports``. ``repair_design`` then fixes slew, capacitance and fanout, again with ``scan_en`` released, and ``detailed_placement`` legalizes, with a site of padding each side of the tie cells, which break a spacing rule next to some cells. Timing is estimated from placement with the platform's layer resistance and capacitance, in three corners (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) with the macros' typical view in each. The calibre-derived extraction rules of sky130A apply from routing on and are not used at this stage. ``reports/place_timing.txt`` gives setup and hold WNS and TNS in mode func and the cell area, and ``reports/place.png`` shows the placed layout.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds the flow's settings and the placed database to the floorplan targets and exits non-zero with one line for each miss. It checks the utilization of the floorplan database (taps and endcaps aside) within 0.5 points of 45%, the aspect of 1.5, the 20 um strips, the order, rows and orientations of the macros, that no row runs under a macro and every strip holds rows, every pin's edge and, on the south edge, its channel, signal pins up to met4 and supply pins on met5, and the settings' pin groups, utilization, aspect, strip, macro rows and routing layers. ``make check-floorplan`` runs it on the CI database. ``make check-floorplan-selftest`` runs it with ``tests/cases/floorplan_lanes_west.tcl``, the flow's settings with the transmit lanes moved to the west edge, and passes only when the check rejects it.

@@ -1,0 +1,109 @@
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# views
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $pdk_ref/sky130_sram_macros/lef/$sram.lef
+set sram_lib $pdk_ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+set sram_model $pdk_ref/sky130_sram_macros/verilog/$sram.v
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set setup_corner ss_100C_1v60
+set hold_corner ff_n40C_1v95
+
+# floorplan
+set core_utilization 0.45
+set core_aspect 1.5
+set core_margin 10.0
+set edge_strip 20.0
+set macro_halo 5.0
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_cell sky130_fd_sc_hd__decap_3
+set tap_distance 14
+
+# The routing grid suits a macro whose top edge lies 0.8 um above a
+# multiple of 6.9 um, and the macros are moved inward to the next such edge.
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+
+# Each row lists its banks west to east with their orientations. The north
+# row faces its port-0 pins south and the south row north, and neighbours are
+# mirrored so that control pins face a shared channel.
+set macro_rows {
+  north {u_tx_arb0 MY u_tx_arb1 R0 u_tx_arb2 MY u_tx_arb3 R0}
+  south {u_rx_arb0 R180 u_rx_arb1 MX u_rx_arb2 R180 u_rx_arb3 MX}
+}
+
+# pins by edge
+# A span is part of an edge: the centre band between the macro rows (or its
+# north or south half) on the east and west edges, and the mouth of one
+# south-row channel on the south edge.
+set pin_groups {
+  lanes_transmit {edge east span band_north ports {lane_tx_data* lane_tx_first* lane_tx_valid* lane_tx_ready*}}
+  lanes_receive {edge east span band_south ports {lane_interval_start lane_rx_data* lane_rx_first* lane_rx_valid* lane_rx_ready*}}
+  host_transmit {edge west span band_north ports {s_axis_*}}
+  host_receive {edge west span band_south ports {m_axis_*}}
+  apb {edge south span channel_west ports {pclk presetn apb_*}}
+  clock_test {edge south span channel_centre ports {clk rst_n test_mode scan_en scan_in* scan_out*}}
+  ack_out {edge south span channel_centre ports {ack_out_*}}
+  ack_in {edge south span channel_east ports {ack_in_*}}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.28
+set met5_pitch 27.2
+set feed_length 5.0
+
+# placement
+set place_density 0.50
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# The kit's probe cells carry metal on every layer, and its lpflow cells are
+# for other power domains.
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+
+proc cell_lib {corner} {
+  global pdk_ref
+  return $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+}
+
+proc read_views {} {
+  global tech_lef cell_lef sram_lef corners sram
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+
+  # The macro has only a typical view. Its run-time copies, one for each
+  # corner under its own library name and without the 0.04 ns pin limit,
+  # stand in at every corner.
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner [cell_lib $corner]
+    read_liberty -corner $corner $::env(LAG_BUILD)/lib/${sram}_$corner.lib
+  }
+}
+
+proc check_supply_pins {stage} {
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "$stage: [llength $unconnected] supply pins are unconnected, the first [lindex $unconnected 0]"
+  }
+}
