@@ -148,7 +148,7 @@ There are four lanes. Lanes 0 and 1 are band A, spatial streams 0 and 1. Lanes 2
 
 A halfword is transferred at a rising edge of ``clk`` where valid and ready of its lane are both 1. The lane ports have no logic between pin and register, which sets two rules:
 
-- The transmit output registers load only in cycles where ``lane_tx_ready`` is 1. The PHY must therefore raise ``lane_tx_ready`` whenever it can take a halfword, whether or not ``lane_tx_valid`` is 1. A PHY that waits for ``lane_tx_valid`` before it raises ready stalls the lane for good. ``lane_tx_valid`` may fall between halfwords of a block, and the data and first flag of a halfword stay stable until it is taken.
+- The transmit output registers load only in cycles where ``lane_tx_ready`` is 1. The PHY must therefore raise ``lane_tx_ready`` whenever it can take a halfword, whether or not ``lane_tx_valid`` is 1. A PHY that waits for ``lane_tx_valid`` before it raises ready stalls the lane for good. ``lane_tx_valid`` may fall between halfwords of a block. While ``lane_tx_ready`` is 0, ``lane_tx_valid``, ``lane_tx_first`` and ``lane_tx_data`` all hold.
 - ``lane_rx_ready`` is a registered almost-full flag. The PHY may send while it is 1 and need not wait for it otherwise. It is 1 outside reset unless the lane's queue is nearly full, and it may change in any cycle.
 
 ``lane_rx_first`` and ``lane_rx_data`` are read only in transfers, so they may hold any value while ``lane_rx_valid`` is 0.
@@ -192,7 +192,7 @@ A block is ready to send once its last word has been accepted on ``s_axis``. Whe
 
 A lane whose capacity in the current tone-map interval is 0 gets no block. Among lanes that can take a block, blocks are shared in proportion to the lanes' capacities by smooth weighted round robin: on each assignment, every lane that can take a block adds its capacity to its credit, the lane with the highest credit gets the block (the lowest-numbered on a tie), and its credit falls by the sum of the capacities added.
 
-A block becomes a resend candidate when it is unacknowledged and the resend timeout has passed since the last of its halfwords that a lane accepted, or since it was given to a lane if no halfword has been accepted since. A copy that is stalled on a lane therefore ages too. The timeout is ``RESEND_TIMEOUT`` core cycles, resolved to a quarter of its value: a block becomes a candidate between 1 and 1.25 times ``RESEND_TIMEOUT`` cycles after the event. A candidate that is given to a lane stops being a candidate and ages again. Every resend is counted in ``TX_RESENDS``.
+A block becomes a resend candidate when it is unacknowledged and the resend timeout has passed since the last halfword of its current copy that its lane accepted, or since it was given to that lane if no halfword has been accepted since. A copy that is stalled on a lane therefore ages too. The timeout is ``RESEND_TIMEOUT`` core cycles, resolved to a quarter of its value: a block becomes a candidate between 1 and 1.25 times ``RESEND_TIMEOUT`` cycles after the event. A candidate that is given to a lane stops being a candidate and ages again. Every resend is counted in ``TX_RESENDS``.
 
 Acknowledgment input (``ack_in``)
 ---------------------------------
@@ -241,7 +241,7 @@ A receive lane takes a block's header (halfwords 0 and 1) and, with ``d = seq - 
 
 When two lanes give headers for the same slot in the same cycle, the lowest-numbered lane claims it and the others are dropped. Every dropped header counts in ``RX_DROPS``.
 
-A claimed block is written to the receive buffer as it arrives. At its end the frame check sequence is checked. With a good check the slot is received. With a bad one, or when the next first halfword cuts the block short, the claim is released and ``RX_CRC_ERRORS`` counts it (a cut block too). A block is passed to the MAC only when it is received and all its words are written, so a copy that fails, or whose claim was taken over, never reaches the MAC.
+A claimed block is written to the receive buffer as it arrives. At its end the frame check sequence is checked. With a good check the slot is received. With a bad one, or when the next first halfword cuts the block short, the claim is released and ``RX_CRC_ERRORS`` counts it (a cut block too). A copy whose claim was taken over before its end is not counted. A block is passed to the MAC only when it is received and all its words are written, so a copy that fails, or whose claim was taken over, never reaches the MAC.
 
 Acknowledgment output (``ack_out``)
 -----------------------------------
@@ -274,6 +274,8 @@ Link start and restart
 
 The link is enabled by ``CTRL.LINK_EN``. While it is 0, ``s_axis_tready`` is 0, every transmit lane is idle, receive lanes take halfwords and drop them, and ``ack_out_valid`` is 0. Clearing ``LINK_EN`` empties both windows: every transmit block and every received block is dropped, and every claim is released. A transmit lane in the middle of a copy stops after the halfword in its output register, and the peer drops the block when the next first halfword arrives.
 
+Acknowledgments on ``ack_in`` are taken and dropped while ``LINK_EN`` is 0, and so are those in the acknowledgment pipeline when it rises. They are not counted as errors.
+
 When ``LINK_EN`` goes from 0 to 1, ``tx_base``, ``tx_next`` and ``ack_limit`` are loaded from ``TX_START`` and ``rx_base`` from ``RX_START``.
 
 The two ends must agree on the numbers. After a core reset at either end, software restarts the link at both:
@@ -286,7 +288,7 @@ The two ends must agree on the numbers. After a core reset at either end, softwa
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Reserved bits read 0 and are ignored on writes. Writes to read-only registers are ignored without an error. An access to an address not listed ends with ``apb_pslverr`` set.
+The registers are 32 bits wide at word addresses. Reserved bits read 0 and are ignored on writes. A field whose value acts as another (``RESEND_TIMEOUT`` below 4, ``TONEMAP_COUNT`` of 0 or above 16, a duration of 0) reads back as written. Writes to read-only registers are ignored without an error. An access to an address not listed ends with ``apb_pslverr`` set.
 
 APB ports
 ~~~~~~~~~

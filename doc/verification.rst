@@ -42,7 +42,7 @@ Both resets are low for the first ten ``clk`` cycles of every run. The bench the
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. The sign-off command builds the bench with Verilator and runs each entry once, with ``+period_ns=12.8`` added. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``BENCH FAIL`` and the cycle, and the run stops after 20 of them.
+Each run is selected by ``+test=NAME``. The sign-off command builds the bench with Verilator and runs each entry once, with ``+period_ns=12.8`` added. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``BENCH FAIL`` and the cycle, and the run stops after 20 of them. Adding ``+trace`` prints every header and copy end on the transmit lanes and every ``ack_in`` transfer, with its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +60,11 @@ Each run is selected by ``+test=NAME``. The sign-off command builds the bench wi
      - ``presetn`` alone with an access open, then twelve core register writes cut by ``presetn`` at 0 to 11 ``pclk`` cycles into the access, all in mid-traffic.
      - Traffic unaffected, ``SCRATCH`` reset and core registers kept, a cut write leaves its old or new value and changes no other register, a core read in the first cycle after the reset ends.
    * - ``+test=errors``
-     - First phase: four corrupted payloads, two inverted frame check sequences, three headers corrupted onto a slot that another lane is filling, three blocks cut short, two headers beyond the window, two with a word count of 0 or 33, three duplicates and two groups of halfwords without a first halfword. Second phase, with ``ACK_INTERVAL`` at 0: one block in seven lost, 20% of the peer's acknowledgments lost and 20% replaced by older ones, 20% of ``ack_out`` lost, three acknowledgments with ``base`` after ``tx_next``.
-     - ``RX_CRC_ERRORS``, ``RX_DROPS`` and ``ACK_ERRORS`` exactly, and delivery without repeats of ``ack_out``.
+     - First phase: four corrupted payloads, two inverted frame check sequences, three headers corrupted onto a slot that another lane is filling, three blocks cut short, two headers beyond the window, two with a word count of 0 or 33, three duplicates and two groups of halfwords without a first halfword. Second phase, with ``ACK_INTERVAL`` at 64: one block in seven lost, 20% of the peer's acknowledgments lost and 20% replaced by older ones, 20% of ``ack_out`` lost, three acknowledgments with ``base`` after ``tx_next``.
+     - ``RX_CRC_ERRORS``, ``RX_DROPS`` and ``ACK_ERRORS`` exactly.
    * - ``+test=lane_stall``
-     - Transmit lane 3 stalled mid-block for 1500 cycles, then lane 2 stalled with its capacity set to 0. The peer's copy stalled on receive lane 1 until the block is delivered through another lane, then finished with a good frame check sequence, and the same on lane 2 finished inverted.
-     - At least 20 blocks reach the peer during each stall, each stalled copy ends inverted, and the stalled receive block is delivered through the take-over of its claim.
+     - Transmit lane 3 stalled mid-block for 1500 cycles, then lane 2 stalled with its capacity set to 0. The peer's copy stalled on receive lane 1 until the block is received through another lane, with ``m_axis_tready`` held low, then finished with a bit error before the block is released. The same on lane 2 without the hold, finished inverted.
+     - At least 20 blocks reach the peer during each stall, each stalled copy ends inverted, the stalled receive block is received through the take-over of its claim, and the late words of the former lane never reach the buffer.
    * - ``+test=host_stall``
      - ``m_axis_tready`` low for 2500 cycles, then every ``ack_out`` lost until the backlog has drained. Then the peer's host stalls for 3000 cycles and its first reopening acknowledgment is lost.
      - ``STATUS`` and ``RX_STATE`` during the first stall, a repeated acknowledgment within ``ACK_INTERVAL`` after the backlog, ``STATUS``, a full window in ``TX_STATE`` and ``ack_limit`` equal to the peer's ``rx_base`` during the second.
@@ -107,9 +107,11 @@ These checks are active in every run outside reset.
    * - Frame check sequence
      - Every copy on a transmit lane ends with the correct or the inverted frame check sequence, never another value, and no block is cut short or has halfwords outside it.
    * - Inverted copies
-     - A copy ends inverted only when its block was acknowledged before its last halfword, or another lane later started a copy of it. A copy ends inverted when an acknowledgment was taken more than 7 cycles (3 cycles to apply and 4 of slack for the lane's load ahead of the pins), or another lane's copy started more than 4 cycles, before its last payload halfword.
+     - A copy ends inverted only when its block was acknowledged before its last halfword, or the block has a copy on another lane. A copy must end inverted when an acknowledgment was taken more than 7 cycles before its last payload halfword (3 cycles to apply and 4 of slack for the lane's load ahead of the pins). It must also end inverted when a copy on a lane that was idle and ready just before started more than 32 cycles after it and more than 4 cycles before its last payload halfword, since that block was then surely given to the other lane later.
    * - Sending rules
-     - A block goes out only after its last word was accepted, never at or beyond ``ack_limit + 64`` (taken from the last acknowledgment sent), and a copy after the first starts at least ``RESEND_TIMEOUT`` cycles after the last halfword accepted of an earlier copy.
+     - A block goes out only after its last word was accepted, and never at or beyond ``ack_limit + 64`` (taken from the last acknowledgment sent).
+   * - Resend age
+     - A further copy whose header appears on a lane that was idle and ready just before starts at least ``RESEND_TIMEOUT`` minus 32 cycles after the last halfword accepted of the latest earlier copy. The 32 cycles cover the lane's fetch from the buffer.
    * - Slot reuse
      - ``s_axis`` accepts the first word of block s only after the peer has acknowledged block s - 64.
    * - Capacity 0
@@ -132,6 +134,8 @@ These checks are active in every run outside reset.
      - ``scan_out`` is 0.
    * - Watchdog
      - Every run stops with a failure after 40,000 (workload), 60,000 (random) or 50,000 cycles, and a drain that takes over 20,000 to 40,000 cycles fails.
+
+A copy starts when its header first appears on the pins, not when it is taken, because a lane that the PHY holds keeps a header in its output register. A copy given earlier can also wait in the lane's queue for as long as the PHY stalls, which is why the resend age is judged only on a lane that was idle. Halfwords of a copy that has waited a whole timeout, or that a later copy has overtaken, do not count for the age.
 
 The peer also reports an ``ack_out_base`` after its own ``tx_next`` and a block received beyond its window.
 
@@ -175,10 +179,73 @@ What is not checked
 -------------------
 
 - The scan ports in shift, and ``test_mode`` at 1.
-- The exact cycle at which a block becomes a resend candidate. Only the lower bound of ``RESEND_TIMEOUT`` is checked, and the upper bound of 1.25 times only through throughput and the drain time.
+- The exact cycle at which a block becomes a resend candidate. The lower bound is checked as above, and the upper bound of 1.25 times ``RESEND_TIMEOUT`` only through throughput and the drain time.
 - The order among resend candidates and the exact lane that the weighted round robin picks. Only shares over many blocks are checked.
-- A new ``ack_out`` after each duplicate header, which has no stated latency. The second phase of the errors run depends on it to finish.
+- A new ``ack_out`` after each duplicate header, which has no stated latency.
 - Writes and core events in the same cycle on one counter, and an acknowledgment that frees a block in the cycle it is given to a lane. They cannot be placed from the ports, and the inverted-copy rule covers the second.
 - Whether ``RX_CRC_ERRORS`` counts a copy whose claim was taken over and which then fails. The specification says that its result is ignored, so the lane stall run does not read the counter.
 - Read-back of ``TONEMAP_COUNT`` at 0 or above 16, and of ``RESEND_TIMEOUT`` below 4, which the specification states only as behaviour.
 - The exact ``clk`` cycle at which ``LINK_EN`` takes effect, which is only known to lie within the APB write that sets it.
+
+Results
+-------
+
+The runs below were made on the RTL with Verilator 5.046, the kit's cell models and the SRAM model, at ``+period_ns=12.8``, on a shared machine. The twelve runs take about 15 s together. Gate-level runs were not made here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Wall time
+     - Figures
+   * - ``workload``
+     - 14,203
+     - 1.1 s
+     - ``block_cycles`` 30.81, ``m_axis_words_per_cycle`` 0.850, ``tx_copies_per_block`` 1.093
+   * - ``core_reset``
+     - 10,298
+     - 1.1 s
+     -
+   * - ``apb_reset``
+     - 10,309
+     - 1.1 s
+     -
+   * - ``errors``
+     - 15,093
+     - 1.3 s
+     - ``ack_errors`` 3
+   * - ``lane_stall``
+     - 14,761
+     - 1.1 s
+     -
+   * - ``host_stall``
+     - 16,659
+     - 1.3 s
+     -
+   * - ``wrap``
+     - 10,631
+     - 1.0 s
+     -
+   * - ``tonemap``
+     - 23,136
+     - 1.7 s
+     - shares 49, 25, 13 and 12%, ``lane2_longest_gap`` 263
+   * - ``regs``
+     - 16,700
+     - 1.2 s
+     -
+   * - ``frames``
+     - 6,459
+     - 0.5 s
+     - ``m_axis_burst_words`` 820
+   * - ``random +seed=1``
+     - 19,721
+     - 1.5 s
+     -
+   * - ``random +seed=2``
+     - 18,750
+     - 1.7 s
+     -
+
+Every run fails one check, and no other. ``ack_in_ready`` is 0 in the first cycle after the core domain leaves reset (cycle 13 of every run, and again after the reset of ``core_reset``), because the design loads it from a register one edge after the synchronized reset rises. The interface chapter requires it to be 1 whenever the core is out of reset.
