@@ -1,5 +1,5 @@
 FLOW_THREADS ?= 4
-FLOW_TIMING_DRIVEN ?= 1
+FLOW_TIMING_DRIVEN ?= 0
 FLOW_BUILD ?= build/lag
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC ?= constraints/func.sdc

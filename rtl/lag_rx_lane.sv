@@ -108,6 +108,9 @@ module lag_rx_lane
   logic [COUNT_WIDTH-1:0]   block_entries;
   logic                     head_current;
   logic                     pop;
+  logic                     pop_allowed;
+  logic [COUNT_WIDTH-1:0]   fill_kept;
+  logic [COUNT_WIDTH-1:0]   entries_kept;
 
   logic                     request_valid;
   logic                     request_current;
@@ -255,7 +258,8 @@ module lag_rx_lane
   assign request_drop = kill && request_current;
   assign request_taken = |lane_grant;
   assign request_open = !request_valid || request_taken || request_drop;
-  assign pop = request_open && (fill != '0) && !(kill && head_current) && link_enable;
+  assign pop_allowed = (fill != '0) && !(kill && head_current) && link_enable;
+  assign pop = request_open && pop_allowed;
 
   for (genvar row = 0; row < LANE_FIFO_DEPTH; row++) begin : g_row
     logic                   row_clk;
@@ -277,13 +281,18 @@ module lag_rx_lane
 
   // a kill removes the newest block's entries by moving the write pointer
   // back, because they are always the youngest run in the queue.
+  // The counts are formed without the pop and then selected by it, because
+  // the pop follows the bank grant, which arrives late from across the band.
+  assign fill_kept = kill ? fill - block_entries : fill + COUNT_WIDTH'(push);
+  assign entries_kept = block_entries + COUNT_WIDTH'(push);
+
   always_comb begin
     if (!link_enable) begin
       fill_next = '0;
-    end else if (kill) begin
-      fill_next = fill - COUNT_WIDTH'(pop) - block_entries;
+    end else if (pop) begin
+      fill_next = fill_kept - COUNT_WIDTH'(1);
     end else begin
-      fill_next = fill + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+      fill_next = fill_kept;
     end
   end
 
@@ -320,7 +329,7 @@ module lag_rx_lane
       end else if (grant_current) begin
         block_entries <= COUNT_WIDTH'(push);
       end else begin
-        block_entries <= block_entries + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop && head_current);
+        block_entries <= (pop && head_current) ? entries_kept - COUNT_WIDTH'(1) : entries_kept;
       end
     end
   end

@@ -26,3 +26,16 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and the chains are stitched after placement"
+
+# memory pins
+[[timing.macro_pin]]
+name = ["u_tx_arb*/u_sram/u_macro/addr0*", "u_tx_arb*/u_sram/u_macro/wmask0*", "u_tx_arb*/u_sram/u_macro/addr1*",
+        "u_rx_arb*/u_sram/u_macro/addr0*", "u_rx_arb*/u_sram/u_macro/wmask0*", "u_rx_arb*/u_sram/u_macro/addr1*"]
+reason = "the SRAM Liberty limits these pins to a 0.04 ns transition, which no kit cell can drive; the SDC holds them to 1.5 ns"
