@@ -24,7 +24,7 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn place ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: picture synth floorplan pdn place ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -107,3 +107,12 @@ clean-flow:
 	  $(FLOW_BUILD)/synth $(FLOW_BUILD)/lib $(FLOW_LOGS) $(FLOW_REPORTS)
 
 FORCE:
+
+# layout picture by unit
+PICTURE_DB ?= $(FLOW_BUILD)/4_place.odb
+PICTURE ?= $(FLOW_REPORTS)/place_units.png
+
+picture: $(PICTURE_DB)
+	LAG_PICTURE_DB=$(PICTURE_DB) LAG_PICTURE_BOXES=$(FLOW_REPORTS)/unit_boxes.csv \
+	  $(OPENROAD) scripts/dump_units.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_REPORTS)/unit_boxes.csv $(PICTURE)
