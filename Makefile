@@ -15,7 +15,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) -j $(THREADS) --out build/signoff/early
