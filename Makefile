@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/lag.toml
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: ci function early lock xcheck xcheck-selftest
+.PHONY: ci function early lock xcheck xcheck-selftest scan-shift scan-shift-selftest
 
 # checks run on every landing
 ci: function ci-flow check-floorplan check-floorplan-selftest xcheck xcheck-selftest early
@@ -35,4 +35,27 @@ xcheck-selftest: $(XCHECK_NETLIST)
 	  echo "xcheck passed a netlist with the core reset open"; exit 1; \
 	else \
 	  echo "xcheck rejects a netlist with the core reset open, as it must"; \
+	fi
+
+# scan shift through every chain
+SCAN_DB ?= build/lag/5_1_scan.odb
+SCAN_CHAINS ?= build/lag/reports/scan_chains.txt
+
+build/scan/netlist.v: $(SCAN_DB)
+	@mkdir -p build/scan
+	LAG_SETTINGS=flow/settings.tcl LAG_BUILD=build/lag LAG_NETLIST_DB=$(SCAN_DB) LAG_NETLIST=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > build/scan/write.log 2>&1
+
+scan-shift: build/scan/netlist.v
+	bash scripts/scan_shift.sh build/scan/netlist.v $(SCAN_CHAINS) build/scan
+
+# The check must fail on a netlist whose chain 0 is cut from its input.
+scan-shift-selftest: build/scan/netlist.v
+	@mkdir -p build/scan_bad
+	sed -f tests/cases/scan_chain_cut.sed build/scan/netlist.v > build/scan_bad/netlist.v
+	@if cmp -s build/scan/netlist.v build/scan_bad/netlist.v; then echo "the bad case changed nothing"; exit 1; fi
+	@if bash scripts/scan_shift.sh build/scan_bad/netlist.v $(SCAN_CHAINS) build/scan_bad > build/scan_bad/result.log 2>&1; then \
+	  echo "scan-shift passed a netlist with chain 0 cut"; exit 1; \
+	else \
+	  echo "scan-shift rejects a netlist with chain 0 cut, as it must"; \
 	fi
