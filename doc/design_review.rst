@@ -18,61 +18,61 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Aging counts from the last halfword that the lane accepted, a late copy ends with an inverted check sequence, and no block goes to a lane of capacity 0.
      - bench ``lane_stall``, message model
-     - open
+     - bench passes; model result below
    * - R2
      - A header corrupted onto the sequence of a slot that another lane is filling overwrites a good block after it became valid.
      - high
      - Exclusive slot claims at the header, claims released on a failed check, and a slot valid only with a good check and its last word written.
      - bench ``errors``, message model
-     - open
+     - bench passes; model result below
    * - R3
      - A reset of either end in mid-block misaligns the halfword count of that lane for good.
      - high
      - A first-halfword flag on every lane in each direction, from a flop and into a flop. The receiver restarts its count on it and drops a cut block.
      - bench ``core_reset``, ``errors``
-     - open
+     - closed
    * - R4
      - After a core reset both ends hold different sequence numbers and both directions deadlock.
      - high
      - The link stays disabled after a core reset until software writes agreed starting numbers and sets ``LINK_EN``.
      - bench ``core_reset``, ``wrap``
-     - open
+     - closed
    * - R5
      - With the peer's host stalled, acknowledgments by bitmap move ``tx_base`` past the peer's window and the new blocks are dropped and resent forever.
      - medium
      - Nothing at or beyond ``ack_limit + 64`` is sent.
      - bench ``host_stall``
-     - open
+     - closed
    * - R6
      - A lost block frees its slot only after several round trips, so throughput holds only below an unstated round trip.
      - medium
      - One resend timeout of the round trip plus a margin, resolved to a quarter. The supported round trip is derived in the specification.
      - bench ``workload``
-     - open
+     - closed
    * - R7
      - A PHY that waits for ``lane_tx_valid`` before raising ready never sees the first halfword after an idle gap.
      - medium
      - The interface forbids it, and the bench's PHY model keeps and checks the rule.
      - assertion in every bench run
-     - open
+     - closed
    * - R8
      - A release queue of four entries sustains one word per cycle only with no register in the read loop.
      - medium
      - Queue depth of the read loop plus two, and the next slot's state fetched during the current block.
      - bench ``frames``, ``workload``
-     - open
+     - closed
    * - R9
      - Rotating the incoming bitmap before the port register misses the port budget.
      - high
      - The port stage registers the raw acknowledgment, and a separate align stage rotates it.
      - placed timing at ss
-     - open
+     - open: port stage +4.44 ns at placement (estimate), not signed off
    * - R10
      - The apply stage as first worded (rotate, find-first, add) needs about 16 ns.
      - high
      - Dual find-first with the start mask decoded a cycle ahead, no rotate and no add, and a registered scheduler take.
      - pipeline model, placed timing at ss
-     - open
+     - open: apply stage +2.44 ns at placement (estimate), not signed off
    * - R11
      - The late kit bans about 16,000 of 36,000 instances, so its ECO touches most of the design.
      - medium
@@ -84,34 +84,34 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A later header with the same sequence takes over the claim. The former lane's remaining words are not written and its check result is ignored.
      - bench ``lane_stall``, message model
-     - open
+     - bench passes; model result below
    * - S2
      - The acknowledgment that reopens a full window is lost, and neither end has a reason to send again.
      - high
      - ``ack_out`` is made valid after each change and each duplicate, and repeated every ``ACK_INTERVAL`` cycles while the link is enabled.
      - bench ``host_stall``, message model
-     - open
+     - bench passes; model result below
    * - S3
      - After a core reset at one end, no starting sequence number avoids either lost data or a hang at the other end.
      - high
      - Clearing ``LINK_EN`` empties both windows and all claims, and the restart procedure disables both ends and drains the lanes first.
      - bench ``core_reset``, ``regs``, message model
-     - open
+     - bench passes; model result below
    * - S4
      - A core reset in mid-frame leaves the MAC with a frame tail or a partial receive frame of unstated fate.
      - medium
      - The interface states that the MAC aborts its transmit frame and discards a partial receive frame, and that the first word after the link is enabled starts a new frame.
      - bench ``core_reset``
-     - open
+     - closed
    * - S5
      - An APB reset during a core register write clears the held address and data while the core is still taking the request, so a wrong register can be written.
      - medium
      - Address, data and direction are held in flops without reset, and the APB reset clears only the request.
      - bench ``apb_reset``
-     - open
+     - closed
    * - S6
      - Nothing aligns the tone-map timer with the PHY's intervals, so lanes are used in the wrong interval.
      - medium
      - A new east-edge input ``lane_interval_start`` restarts the timer at interval 0.
      - bench ``tonemap``
-     - open
+     - closed

@@ -288,7 +288,7 @@ The two ends must agree on the numbers. After a core reset at either end, softwa
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Reserved bits read 0 and are ignored on writes. A field whose value acts as another (``RESEND_TIMEOUT`` below 4, ``TONEMAP_COUNT`` of 0 or above 16, a duration of 0) reads back as written. Writes to read-only registers are ignored without an error. An access to an address not listed ends with ``apb_pslverr`` set.
+The registers are 32 bits wide at word addresses. Reserved bits read 0 and are ignored on writes. A field whose value acts as another (``RESEND_TIMEOUT`` below 4, ``TONEMAP_COUNT`` of 0 or above 16, a duration of 0) reads back as written. Writes to read-only registers are ignored without an error. An access to an address not listed ends with ``apb_pslverr`` set. A read that ends with ``apb_pslverr`` returns 0 on ``apb_prdata``.
 
 APB ports
 ~~~~~~~~~

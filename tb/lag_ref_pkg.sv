@@ -616,6 +616,7 @@ package lag_ref_pkg;
     longint ready_time;
     longint last_accept;
     longint ack_time;
+    longint latest_end;
     int copies;
     int lanes[$];
     longint starts[$];
@@ -625,6 +626,7 @@ package lag_ref_pkg;
       ready_time = -1;
       last_accept = -1;
       ack_time = -1;
+      latest_end = -1;
       copies = 0;
     endfunction
   endclass
@@ -726,6 +728,10 @@ package lag_ref_pkg;
       entry.lanes.push_back(lane);
       entry.starts.push_back(start);
       entry.fresh.push_back(fresh);
+      if (fresh && entry.ack_time >= 0 && start > entry.ack_time + 3 + slack) begin
+        return $sformatf("lane %0d sends block 0x%04h %0d cycles after its acknowledgment was taken", lane, seq,
+                         start - entry.ack_time);
+      end
       if (fresh && entry.copies > 1 && entry.last_accept >= 0 && start > entry.last_accept
           && start - entry.last_accept < timeout - slack) begin
         return $sformatf("lane %0d resends block 0x%04h %0d cycles after its last accepted halfword", lane, seq,
@@ -780,6 +786,9 @@ package lag_ref_pkg;
         return "";
       end
       entry = records[int'(seq)];
+      if (latest_lane(entry) == lane) begin
+        entry.latest_end = now;
+      end
       if (status == FCS_BAD) begin
         return $sformatf("lane %0d ends block 0x%04h with a bad frame check sequence", lane, seq);
       end

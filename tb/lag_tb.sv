@@ -231,6 +231,7 @@ module lag_tb;
   int peer_corrupt_percent;
   int loss_every;
   int loss_percent;
+  int lose_copies[int];
   int inject_queue[$];
   bit lane_follow[LANES];
   int lane_turn;
@@ -897,6 +898,10 @@ module lag_tb;
     if (random.percent(loss_percent)) begin
       return;
     end
+    if (lose_copies.exists(int'(block.seq)) && lose_copies[int'(block.seq)] > 0) begin
+      lose_copies[int'(block.seq)]--;
+      return;
+    end
     outcome = peer_rx.accept(block);
     if (outcome == RX_BEYOND) begin
       fail($sformatf("block 0x%04h lies beyond the peer's window at 0x%04h", block.seq, peer_rx.rx_base));
@@ -1373,6 +1378,8 @@ module lag_tb;
     apb_access(write, address, 32'hFFFF_FFFF, data, error, completed);
     if (!completed || !error) begin
       fail($sformatf("APB %s of 0x%03h ends without pslverr", write ? "write" : "read", address));
+    end else if (!write && data !== 32'h0) begin
+      fail($sformatf("APB read of 0x%03h ends with pslverr and data 0x%08h", address, data));
     end
   endtask
 
@@ -1440,6 +1447,7 @@ module lag_tb;
     peer_tx.restart(rx_start);
     tx_watch.flush();
     rx_watch.flush(rx_start);
+    lose_copies.delete();
     for (int n = 0; n < LANES; n++) begin
       parser[n].reset();
       peer_lanes[n].clear();
@@ -1607,6 +1615,122 @@ module lag_tb;
         inject_queue.delete();
       end
     end
+  endtask
+
+  // waits until the host is idle, every block it gave is acknowledged and the transmit lanes are quiet
+  task automatic wait_tx_idle(int limit);
+    longint start;
+    start = cycle;
+    while (!(host_done() && !host_valid && tx_watch.outstanding.size() == 0 && parsers_idle())) begin
+      cycles(8);
+      if (cycle - start > limit) begin
+        fail($sformatf("transmit side not idle after %0d cycles, %0d blocks unacknowledged", limit,
+                       tx_watch.outstanding.size()));
+        return;
+      end
+    end
+  endtask
+
+  // single-word frames until the next block falls in the given slot
+  task automatic fill_to_slot(int slot);
+    lag_frame frame;
+    wait_tx_idle(4000);
+    repeat ((slot - slot_of(host_seq) + WINDOW) % WINDOW) begin
+      frame = make_frame(random, host_frame_id, 1, 4);
+      host_frame_id++;
+      host_plan.push_back(frame);
+    end
+    wait_tx_idle(4000);
+  endtask
+
+  // offers one single-word frame and returns the sequence of its block
+  task automatic send_one(output seq_t seq);
+    lag_frame frame;
+    seq = host_seq;
+    frame = make_frame(random, host_frame_id, 1, 4);
+    host_frame_id++;
+    host_plan.push_back(frame);
+  endtask
+
+  task automatic wait_header(int lane, seq_t seq, int halfwords);
+    longint start;
+    start = cycle;
+    while (!(parser[lane].active && parser[lane].line[0] == seq && parser[lane].count > halfwords)) begin
+      cycles(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("block 0x%04h never starts on lane %0d", seq, lane));
+        return;
+      end
+    end
+  endtask
+
+  // The next copy must start within 1.25 timeouts of the last accepted halfword of the current one, since the
+  // other lanes are idle and can take it at once. The start and end of the current copy count too, because the
+  // monitor drops the halfwords of a copy that follows a long stall on another lane.
+  task automatic expect_resend(seq_t seq, int copies);
+    tx_record entry;
+    int timeout;
+    longint last;
+    timeout = resend_timeout < 4 ? 4 : resend_timeout;
+    entry = tx_watch.record(seq);
+    while (entry.copies <= copies) begin
+      cycles(1);
+      last = entry.latest_end > entry.last_accept ? entry.latest_end : entry.last_accept;
+      foreach (entry.starts[i]) begin
+        if (entry.starts[i] > last) begin
+          last = entry.starts[i];
+        end
+      end
+      if (last >= 0 && cycle > last + timeout + (timeout + 3) / 4 + FETCH_SLACK) begin
+        fail($sformatf("block 0x%04h is not resent within %0d cycles of its last accepted halfword", seq,
+                       cycle - last));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] lane_only(int lane);
+    return 32'h08 << (8 * lane);
+  endfunction
+
+  function automatic logic [31:0] lane_except(int lane);
+    return 32'h08_08_08_08 & ~(32'hFF << (8 * lane));
+  endfunction
+
+  // A copy stalls on its lane until the block is resent elsewhere, and that copy is lost. The stalled copy then
+  // trickles on, and its halfwords must not hold back the next resend.
+  task automatic resend_after_stall(int lane);
+    seq_t seq;
+    write_tonemap(0, 1000, lane_only(lane));
+    set_phy_rates(lane_only(lane));
+    send_one(seq);
+    lose_copies[int'(seq)] = 1;
+    wait_header(lane, seq, 8);
+    phy_stall[lane] = 1'b1;
+    write_tonemap(0, 1000, lane_except(lane));
+    set_phy_rates(lane_except(lane));
+    expect_resend(seq, 1);
+    phy_stall[lane] = 1'b0;
+    phy_rate[lane] = 16;
+    expect_resend(seq, 2);
+    wait_tx_idle(4000);
+  endtask
+
+  // A copy trickles on its lane, one halfword in eight cycles, and is lost. Its own halfwords age the block, so the
+  // resend on another lane comes only a timeout after its last one.
+  task automatic resend_after_trickle(int lane);
+    seq_t seq;
+    write_tonemap(0, 1000, lane_only(lane));
+    set_phy_rates(lane_only(lane));
+    send_one(seq);
+    lose_copies[int'(seq)] = 1;
+    wait_header(lane, seq, 0);
+    phy_rate[lane] = 32;
+    write_tonemap(0, 1000, lane_except(lane));
+    set_phy_rates(lane_except(lane));
+    phy_rate[lane] = 32;
+    expect_resend(seq, 1);
+    wait_tx_idle(4000);
   endtask
 
   // tests
@@ -1821,12 +1945,31 @@ module lag_tb;
     end
     apb_expect(REG_ACK_ERRORS, 32'(ack_errors_expected));
     $display("FIGURE ack_errors %0d", ack_errors_expected);
+
+    // The oldest block is lost six times while the window fills, and every fourth block after it once. The base
+    // slot is 48, so most of those resends lie past the wrap of the slot ring.
+    link_down();
+    configure(32'h08_08_08_08);
+    link_up(16'hC030, 16'hD000);
+    clear_counters();
+    loss_every = 0;
+    after_next_pending = 0;
+    lose_copies[32'hC030] = 6;
+    for (int k = 4; k < WINDOW; k += 4) begin
+      lose_copies[32'hC030 + k] = 1;
+    end
+    traffic(-1, -1, 32, 96);
+    cycles(5000);
+    host_frames_left = 0;
+    peer_frames_left = 0;
+    drain(20000);
   endtask
 
   task automatic test_lane_stall();
     longint start;
     longint delivered;
     seq_t stalled_seq;
+    seq_t lost_seq;
     bring_up(32'h08_08_08_08);
     traffic(-1, -1, 32, 128);
     cycles(1500);
@@ -1910,7 +2053,27 @@ module lag_tb;
     peer_lanes[2].good = 1'b0;
     peer_lanes[2].stalled = 1'b0;
     cycles(500);
+
+    // resend aging, one block at a time from slot 61 on
     host_frames_left = 0;
+    fill_to_slot(61);
+    resend_after_stall(3);
+    for (int lane = 1; lane <= LANES; lane++) begin
+      resend_after_trickle(lane % LANES);
+    end
+    write_tonemap(0, 1000, 32'h08_08_08_08);
+    set_phy_rates(32'h08_08_08_08);
+
+    // a long timeout, resolved in quarters of 750 cycles
+    resend_timeout = 3000;
+    apb_write(REG_RESEND_TIMEOUT, 32'd3000);
+    send_one(lost_seq);
+    lose_copies[int'(lost_seq)] = 1;
+    expect_resend(lost_seq, 1);
+    wait_tx_idle(4000);
+    resend_timeout = 400;
+    apb_write(REG_RESEND_TIMEOUT, 32'd400);
+
     peer_frames_left = 0;
     drain(20000);
   endtask
