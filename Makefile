@@ -33,8 +33,10 @@ xcheck-selftest: $(XCHECK_NETLIST)
 	@if cmp -s $(XCHECK_NETLIST) build/xcheck_bad/netlist.v; then echo "the bad case changed nothing"; exit 1; fi
 	@if bash scripts/xcheck.sh build/xcheck_bad/netlist.v build/xcheck_bad > build/xcheck_bad/result.log 2>&1; then \
 	  echo "xcheck passed a netlist with the core reset open"; exit 1; \
-	else \
+	elif grep -q "^XCHECK FAIL" build/xcheck_bad/result.log; then \
 	  echo "xcheck rejects a netlist with the core reset open, as it must"; \
+	else \
+	  tail -5 build/xcheck_bad/result.log; exit 1; \
 	fi
 
 # scan shift through every chain
@@ -56,6 +58,8 @@ scan-shift-selftest: build/scan/netlist.v
 	@if cmp -s build/scan/netlist.v build/scan_bad/netlist.v; then echo "the bad case changed nothing"; exit 1; fi
 	@if bash scripts/scan_shift.sh build/scan_bad/netlist.v $(SCAN_CHAINS) build/scan_bad > build/scan_bad/result.log 2>&1; then \
 	  echo "scan-shift passed a netlist with chain 0 cut"; exit 1; \
-	else \
+	elif grep -q "^SCAN FAIL chain 0" build/scan_bad/result.log; then \
 	  echo "scan-shift rejects a netlist with chain 0 cut, as it must"; \
+	else \
+	  tail -5 build/scan_bad/result.log; exit 1; \
 	fi

@@ -23,4 +23,4 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$work/scan.vvp" -s lag_scan_tb \
   "$work/$sram.v" "$netlist" tb/lag_scan_tb.v > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; exit 1; }
 vvp -n "$work/scan.vvp" $plusargs > "$work/run.log" 2>&1 || true
 grep -E "SCAN" "$work/run.log"
-tail -1 "$work/run.log" | grep -q "SCAN PASS"
+grep -q "^SCAN PASS" "$work/run.log" && ! grep -q "^SCAN FAIL" "$work/run.log"

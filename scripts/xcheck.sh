@@ -19,4 +19,4 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o "$work/xcheck.vvp" -s lag_xcheck_t
   "$work/$sram.v" "$netlist" tb/lag_xcheck_tb.v > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; exit 1; }
 vvp -n "$work/xcheck.vvp" > "$work/run.log" 2>&1 || true
 grep -E "XCHECK" "$work/run.log"
-tail -1 "$work/run.log" | grep -q "XCHECK PASS"
+grep -q "^XCHECK PASS" "$work/run.log" && ! grep -q "^XCHECK FAIL" "$work/run.log"
