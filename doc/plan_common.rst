@@ -177,6 +177,6 @@ Wrappers
      - Two flip-flops in ``sync_stage``, cleared asynchronously by ``rst_n_in`` and released at the second ``clk`` edge after it rises. ``sky130_fd_sc_hd__mux2_1`` as ``u_bypass`` gives ``rst_n_in`` directly when ``test_mode`` is 1.
    * - ``lag_sram``
      - ``clk``, ``csb``, ``web``, ``wmask[3:0]``, ``addr[8:0]``, ``din[31:0]``, ``dout[31:0]``
-     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro`` on port 0. Port 1 is tied off with ``clk1`` and ``addr1`` at 0 and ``csb1`` at 1, and ``dout1`` is unused.
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro`` on port 0. Port 1 is held idle with ``csb1`` at 1 and ``addr1`` at 0, and ``dout1`` is unused. Its clock ``clk1`` is on ``clk``, so that the macro has no unclocked register pin for the timer.
 
 ``lag_sram`` sets the model parameter ``VERBOSE`` to 0, which the synthesis script removes from the netlist. The supply pins ``vccd1`` and ``vssd1`` are not declared and are connected by the flow.

@@ -142,7 +142,7 @@ Lanes
 
 The lane output registers (``lane_tx_data``, ``lane_tx_first``, ``lane_tx_valid``) and the whole serializer state (halfword count, current block, FIFO read pointer, CRC register, start toggle) load only in cycles where ``lane_tx_ready`` is 1. Everything that the serializer needs from the rest of the lane comes from registers, and the rest of the lane sees the serializer only through its registers. The waiting block is handed over by a pair of toggles (written at the take, and at the serializer start), the FIFO by write and read pointers with wrap bits, and accepted halfwords by registered copies of ``lane_tx_ready``, ``lane_tx_valid`` and the slot of the offered halfword.
 
-Synthesis must keep ``lane_tx_ready`` as the select of the hold multiplexer in front of each of these flops, because sky130hd has no enable flop with asynchronous reset and the port leaves about 3.6 ns after its 8.3 ns input delay. In the unit estimate, Yosys merged the enable into up to five gate levels and the slack from ``lane_tx_ready`` was 0.39 ns.
+These registers are clocked through a ``lag_clock_gate`` whose enable is ``lane_tx_ready``, so the pin reaches only the gate's enable and the one register that records it, and no logic. The port leaves about 4.1 ns after its 8.3 ns input delay and the setup uncertainty. A hold multiplexer in front of each register was tried first, and synthesis merged the enable into about seven gate levels, which missed the budget by 2.15 ns after placement.
 
 The CRC register takes each halfword as it leaves the output register, starting again from 0xFFFFFFFF at a halfword with ``lane_tx_first``. When halfword 66 is loaded, halfword 65 is still in the output register, so the low half of the frame check sequence is formed from one more 16-bit CRC step. The high half is taken from the CRC register when halfword 67 is loaded. Halfword 66 is inverted when ``copy_owned`` is 0 at its load, and halfword 67 when halfword 66 was inverted or ``copy_owned`` is 0 at its load. ``copy_owned`` is registered in the window and is 1 when the lane's current block is pending, its owner is the lane and its sequence lies between ``tx_base`` and ``tx_next - 1``. The sequence test catches a slot that was freed and reused while the lane still sends the older copy.
 
