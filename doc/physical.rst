@@ -177,7 +177,7 @@ Each net is fed only at the ends of its met5 straps: the pdn stage puts a 5 um p
 Clocking
 --------
 
-``clk`` (12.8 ns) clocks the core, the macros and every port but the APB ports. ``pclk`` (20 ns) clocks ``lag_regs``' APB side and is asynchronous to ``clk``. Both enter at the centre of the south edge. The clock trees are built in a later stage. Storage rows are gated by ``sky130_fd_sc_hd__sdlclkp`` cells behind ``lag_clock_gate``, which synthesis keeps as instantiated, with ``scan_en`` on their test enable. Until the trees exist, timing uses ideal clocks. The SDC sets propagated clocks once ``clock_tree_built`` is set, and the clock tree stage sources it again after the tree is built so that the port budgets count from the mean arrival of the tree.
+``clk`` (12.8 ns) clocks the core, the macros and every port but the APB ports. ``pclk`` (20 ns) clocks ``lag_regs``' APB side and is asynchronous to ``clk``. Both enter at the centre of the south edge. The clock trees are built after the scan chains are stitched (see Clock trees). Storage rows are gated by ``sky130_fd_sc_hd__sdlclkp`` cells behind ``lag_clock_gate``, which synthesis keeps as instantiated, with ``scan_en`` on their test enable. Until the trees exist, timing uses ideal clocks. The SDC sets propagated clocks once ``clock_tree_built`` is set, and the clock tree stage sources it again after the tree is built so that the port budgets count from the mean arrival of the tree.
 
 Constraints
 -----------
@@ -290,8 +290,28 @@ The flow is the team's own Tcl, one script per stage, run by make from ``flow/fl
      - ``flow/place.tcl``
      - ``4_place.odb``
      - port buffers, ``repair_design``, detailed placement, timing, picture
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``5_1_scan.odb``
+     - chain order, stitching, scan port buffers and gates
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``5_2_cts.odb``
+     - clock trees, setup and hold repair, clock report
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``5_3_groute.odb``
+     - global route, antenna repair, timing
+   * - ``droute``
+     - ``flow/droute.tcl``
+     - ``6_final.odb``, ``6_final.def``
+     - detailed route, fill, extracted timing
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``6_final.gds``
+     - stream out with the cell and SRAM layouts
 
-Outputs go to ``build/lag``, logs to ``build/lag/logs`` and reports to ``build/lag/reports``. Every OpenROAD run uses 4 threads (``FLOW_THREADS``). A stage reruns only when the content of its inputs changes: make compares a digest of the inputs (scripts, settings, SDC, the previous stage's output and the RTL file list) with the one stored beside the output, and rewrites it only when it differs, so a touched but unchanged file reruns nothing. ``make clean-flow`` removes the outputs.
+Outputs go to ``build/lag``, logs to ``build/lag/logs`` and reports to ``build/lag/reports``. Every OpenROAD run uses 4 threads (``FLOW_THREADS``), except detailed routing, which sets 8 itself because its result depends on the thread count. A stage reruns only when the content of its inputs changes: make compares a digest of the inputs (scripts, settings, SDC, the previous stage's output and the RTL file list) with the one stored beside the output, and rewrites it only when it differs, so a touched but unchanged file reruns nothing. ``make clean-flow`` removes the outputs.
 
 Synthesis
 ~~~~~~~~~
@@ -316,6 +336,56 @@ Detailed placement
 ~~~~~~~~~~~~~~~~~~
 
 Every other port gets a buffer from ``buffer_ports``. ``repair_design`` then fixes slew, capacitance and fanout, again with ``scan_en`` released, and ``detailed_placement`` legalizes, with a site of padding each side of the tie cells, which break a spacing rule next to some cells. Timing is estimated from placement with the platform's layer resistance and capacitance, in three corners (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) with the macros' typical view in each. The calibre-derived extraction rules of sky130A apply from routing on and are not used at this stage. ``reports/place_timing.txt`` gives setup and hold WNS and TNS in mode func and the cell area, and ``reports/place.png`` shows the placed layout.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched after detailed placement, when every flop has its final place. The stage adds only 16 scan-in buffers, 16 output gates and a few repair buffers, which legalize within a few microns, so the order stays valid through the clock tree stage. Stitching after global placement would order the chains by places that legalization and the port buffers still change, and the place stage would have to run again after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 14
+     - ``clk``
+     - 747
+   * - 15
+     - ``pclk``
+     - 123
+
+Every scan flop belongs to exactly one clock, found from the SDC, and the stage stops on a flop with none or with both. The stages of each ``lag_sync`` and ``lag_reset_sync`` instance enter a chain together and in order, so a first stage (``sync_stage_reg[0]``) feeds only its second stage and a chain never ends on it. The stage checks this on the stitched netlist, and also that no scan input is still held on its own flop's output.
+
+The order follows placement. The flops of a domain, less the two nearest the scan pins for each of its chains, are split by their angle about the pins into one sector of equal count for each chain. Each sector is walked outwards through its first half and back through its second, in rings 20 um wide that alternate direction. Every chain starts and ends on one of the flops kept aside, so the paths from ``scan_in[n]`` and to ``scan_out[n]`` are a few hundred microns long, and the long hop out to a far sector is a path between two flops, which has a full cycle.
+
+Each ``scan_in[n]`` gets a ``sky130_fd_sc_hd__buf_4`` (``scan_in_buffer_n``), because ``buffer_ports`` left the unloaded inputs alone. The RTL ties every ``scan_out[n]`` low, and the outputs must read 0 outside shift, so the tie cell is replaced by ``scan_out_gate_n``, an ``and2_1`` of the last flop and the buffered ``scan_en``. In mode func the scan outputs are then constant. ``reports/scan_chains.txt`` lists every chain from its scan input to its scan output.
+
+Clock trees
+~~~~~~~~~~~
+
+``clock_tree_synthesis`` builds both trees from ``clkbuf_16`` at the root and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` below, with sink clusters of at most 20 sinks and 60 um, and balanced levels. The ``clk`` tree drives 11,205 flops, the 305 clock gates, whose gated nets get trees of their own, and both clock pins of every SRAM (``clk0`` and ``clk1`` are both on ``clk`` in the RTL). The tool builds the clock gates and SRAM pins as one tree and the plain flops as another, and delays the root of the second to match the first.
+
+Once the trees exist, ``clock_tree_built`` is set and the SDC is read again, so the port budgets count from the mean arrival of the tree. Repair then runs with all three corners loaded: ``repair_design``, setup repair, legalization and hold repair with a margin of 0.05 ns. ``scan_en`` is released for hold repair, so that the scan paths, which are timed only in mode shift, get their hold buffers too. Hold repair leaves the paths from the scan inputs short. Their setup slack is small, because the SCD setup time is 0.8 ns at ss, so the stage puts one ``dlygate4sd1_1`` at a time in front of each such endpoint, at most three rounds, until it meets hold without the margin.
+
+``scripts/clock_report.tcl`` writes ``reports/cts_clocks.txt``: the late (ss) and early (ff) arrival at the clock pins of all registers, of the registers on port paths and of the SRAMs, with the spread of each group.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Signals route on met1 to met4 and the clock on met3 and met4, and supplies use met5 as well. Only met3 carries long horizontal wires, and the data of the four receive and four transmit banks cross the band to the lanes at the east end, so the band is short of horizontal tracks around the two windows. The router therefore takes 0.3, 0.2, 0.05 and 0.05 of met1 to met4 away, less than the 0.45, 0.35, 0.1 and 0.1 that placement assumes. ``reports/groute_congestion.rpt`` marks every overflowed tile, and the stage stops on any overflow.
+
+The kit's SRAM LEF states no antenna gate area, so ``check_antennas`` would pass any wire into an SRAM input. Make writes a run-time copy of the LEF, ``lib/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef``, that gives every input pin an ``ANTENNAGATEAREA`` of 0.06 um2, and the stage sets the same figures on the master in the database before routing. ``repair_antennas`` then inserts jumpers and ``sky130_fd_sc_hd__diode_2`` cells for up to five iterations with a ratio margin of 30%, so that the detailed routes, which differ from the global ones, still pass without a second repair. Timing after global route uses the parasitics estimated from the routes.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+``detailed_route`` routes met1 to met4 on 8 threads, and its violations go to ``reports/droute_drc.rpt``. Fill cells (``fill_1`` to ``fill_8``) then take every free site, and ``global_connect`` joins their rails. The stage writes ``6_final.odb`` and ``6_final.def`` before it extracts, because extraction drops the router's patches. Timing is then reported from ``extract_parasitics`` with the platform's rules, which are an estimate. The sign-off extracts again with the kit's rules.
+
+Stream out
+~~~~~~~~~~
+
+``flow/gds.py`` runs in KLayout, as the ORFS stream-out does. It reads ``6_final.def`` with the technology LEF, the cell LEF and the SRAM LEF copy named by full path, since the platform's technology file would look for them beside the DEF, and with the kit's layer map, which draws every pin on its metal's drawing layer as well as its pin layer, so that the DRC deck reads pins as metal. The cell outlines are then replaced by the kit's cell GDS and the SRAM GDS. The script stops on any cell without a layout and on any cell that is not placed.
 
 Floorplan check
 ---------------

@@ -12,6 +12,9 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_LIBS := $(foreach corner,$(SRAM_CORNERS),$(FLOW_BUILD)/lib/$(SRAM)_$(corner).lib)
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_ANTENNA_LEF := $(FLOW_BUILD)/lib/$(SRAM)_antenna.lef
+SRAM_GATE_AREA := 0.06
 
 export LAG_BUILD := $(FLOW_BUILD)
 export LAG_REPORTS := $(FLOW_REPORTS)
@@ -24,13 +27,18 @@ export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: picture synth floorplan pdn place ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: picture synth floorplan pdn place scan cts groute droute gds ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 ci-flow: $(FLOW_BUILD)/4_1_global.odb
+scan: $(FLOW_BUILD)/5_1_scan.odb
+cts: $(FLOW_BUILD)/5_2_cts.odb
+groute: $(FLOW_BUILD)/5_3_groute.odb
+droute: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
 # CI places without timing-driven reweighting to stay within its time.
 ci-flow check-floorplan check-floorplan-selftest: FLOW_TIMING_DRIVEN := 0
@@ -59,6 +67,27 @@ $(FLOW_BUILD)/4_1_global.digest: $(FLOW_BUILD)/3_pdn.odb FORCE
 $(FLOW_BUILD)/4_place.digest: $(FLOW_BUILD)/4_1_global.odb FORCE
 	$(call digest,$(FLOW_BUILD)/4_1_global.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
+$(FLOW_BUILD)/5_1_scan.digest: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call digest,$(FLOW_BUILD)/4_place.odb flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/5_2_cts.digest: $(FLOW_BUILD)/5_1_scan.odb FORCE
+	$(call digest,$(FLOW_BUILD)/5_1_scan.odb flow/cts.tcl scripts/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/5_3_groute.digest: $(FLOW_BUILD)/5_2_cts.odb $(SRAM_ANTENNA_LEF) FORCE
+	$(call digest,$(FLOW_BUILD)/5_2_cts.odb $(SRAM_ANTENNA_LEF) flow/groute.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/5_3_groute.odb FORCE
+	$(call digest,$(FLOW_BUILD)/5_3_groute.odb flow/droute.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/6_final.gds.digest: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
+
+# The SRAM LEF has no antenna figures, so a run-time copy gives each input
+# pin a gate area for the antenna check and repair.
+$(SRAM_ANTENNA_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION +INPUT *;/ { print "      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;" }' $< > $@
+
 # The SRAM Liberty is typical only. Each corner gets a copy under its own
 # library name, without the 0.04 ns limit on the address and mask pins.
 $(FLOW_BUILD)/lib/$(SRAM)_%.lib: $(SRAM_KIT_LIB)
@@ -85,6 +114,36 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.digest
 	$(OPENROAD) flow/place.tcl > $(FLOW_LOGS)/4_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_place.log; exit 1; }
 	@cat $(FLOW_REPORTS)/place_timing.txt
 
+$(FLOW_BUILD)/5_1_scan.odb: $(FLOW_BUILD)/5_1_scan.digest
+	$(OPENROAD) flow/scan.tcl > $(FLOW_LOGS)/5_1_scan.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_scan.log; exit 1; }
+	@head -16 $(FLOW_REPORTS)/scan_chains.txt
+
+$(FLOW_BUILD)/5_2_cts.odb: $(FLOW_BUILD)/5_2_cts.digest
+	$(OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/5_2_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_cts.log; exit 1; }
+	@cat $(FLOW_REPORTS)/cts_timing.txt $(FLOW_REPORTS)/cts_clocks.txt
+
+$(FLOW_BUILD)/5_3_groute.odb: $(FLOW_BUILD)/5_3_groute.digest
+	$(OPENROAD) flow/groute.tcl > $(FLOW_LOGS)/5_3_groute.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_groute.log; exit 1; }
+	@cat $(FLOW_REPORTS)/groute_timing.txt
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
+	$(OPENROAD) flow/droute.tcl > $(FLOW_LOGS)/6_droute.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_droute.log; exit 1; }
+	@cat $(FLOW_REPORTS)/droute_timing.txt
+
+# gds
+GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_ANTENNA_LEF)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.gds.digest
+	klayout -zz -rd tech_file=$(GDS_TECH) -rd layer_map=$(GDS_MAP) -rd "lef_files=$(GDS_LEFS)" \
+	  -rd def_file=$(FLOW_BUILD)/6_final.def -rd "gds_files=$(GDS_CELLS)" -rd gds_file=$@ \
+	  -r flow/gds.py > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/6_gds.log
+
 # floorplan targets
 FLOORPLAN_CHECK_DB ?= $(EARLY_DB)
 
@@ -104,6 +163,7 @@ check-floorplan-selftest: $(FLOORPLAN_CHECK_DB)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/1_* $(FLOW_BUILD)/2_* $(FLOW_BUILD)/3_* $(FLOW_BUILD)/4_* \
+	  $(FLOW_BUILD)/5_* $(FLOW_BUILD)/6_* \
 	  $(FLOW_BUILD)/synth $(FLOW_BUILD)/lib $(FLOW_LOGS) $(FLOW_REPORTS)
 
 FORCE:

@@ -66,6 +66,31 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
+# scan
+# Chains are numbered in this order, 15 for clk and one for pclk. A sector
+# is walked in rings of this width.
+set scan_domains {clk 15 pclk 1}
+set scan_band 20.0
+set scan_out_gate sky130_fd_sc_hd__and2_1
+
+# clock trees
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+set hold_margin 0.05
+set hold_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+
+# routing
+# Routing takes less of each layer away than placement, because at the
+# placement figures the receive window did not route.
+set route_layer_adjustments {met1 0.3 met2 0.2 met3 0.05 met4 0.05}
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {
+  sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+}
+set route_threads 8
+
 # The kit's probe cells carry metal on every layer, and its lpflow cells are
 # for other power domains.
 set dont_use_cells {
@@ -106,4 +131,20 @@ proc check_supply_pins {stage} {
   if {[llength $unconnected]} {
     error "$stage: [llength $unconnected] supply pins are unconnected, the first [lindex $unconnected 0]"
   }
+}
+
+proc report_stage_timing {stage} {
+  global reports setup_corner hold_corner
+  set report [open $reports/${stage}_timing.txt w]
+  puts $report "setup wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+  puts $report "setup tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
+  puts $report "hold wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  puts $report "hold tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ns"
+  puts $report "cell area [format %.0f [expr {[rsz::design_area] * 1e12}]] um2"
+  close $report
+  report_checks -path_delay max -scenes $setup_corner -group_path_count 5 \
+    -fields {slew capacitance fanout} -format full_clock_expanded > $reports/${stage}_setup.txt
+  report_checks -path_delay min -scenes $hold_corner -group_path_count 5 \
+    -format full_clock_expanded > $reports/${stage}_hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }

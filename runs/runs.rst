@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is of the full-size design on sky130hd, at the flow settings of its commit. Timing is at ss_100C_1v60 with 5% OCV, the locked uncertainty and estimated placement parasitics, with ideal clocks, so it is an estimate. The SRAMs have only a typical Liberty, which the flow derates by 10%. Hold is at ff_n40C_1v95. Nothing has been routed yet, so overflow and DRC counts are not available.
+Every run below is of the full-size design on sky130hd, at the flow settings of its commit. Timing is at ss_100C_1v60 with 5% OCV and the locked uncertainty, and hold is at ff_n40C_1v95. Up to detailed placement the clocks are ideal and the parasitics estimated from placement. From the clock tree on the clocks are propagated, with parasitics estimated from placement (C runs), from the global routes (G runs) or extracted with the platform's rules (R runs). All of these are estimates ahead of the sign-off's own extraction. The SRAMs have only a typical Liberty, which the flow derates by 10%.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,116 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - not run
      - 3,046,060
      - `Placement of the full-size design`_
+   * - C1
+     - 1388ca2 with the stages below
+     - clock tree
+     - 67,884
+     - -0.109
+     - -0.109
+     - -0.178
+     - not run
+     - not run
+     - 3,112,458
+     - `Scan chains and clock trees`_
+   * - C2
+     - 1388ca2 with the stages below
+     - clock tree
+     - 67,884
+     - -0.046
+     - -0.046
+     - -0.196
+     - not run
+     - not run
+     - 3,112,318
+     - `Scan chains and clock trees`_
+   * - C3
+     - 1388ca2 with the stages below
+     - clock tree
+     - 67,884
+     - -0.329
+     - -3.412
+     - +0.048
+     - not run
+     - not run
+     - 3,112,302
+     - `Scan chains and clock trees`_
+   * - C4
+     - 1388ca2 with the stages below
+     - clock tree
+     - 67,884
+     - +0.119
+     - 0
+     - +0.048
+     - not run
+     - not run
+     - 3,112,427
+     - `Scan chains and clock trees`_
+   * - G1
+     - 1388ca2 with the stages below
+     - global route, stopped
+     - 67,884
+     - not run
+     - not run
+     - not run
+     - not converging after 62 iterations
+     - not run
+     - 3,112,427
+     - `Global routing`_
+   * - G2
+     - 1388ca2 with the stages below
+     - global route
+     - 67,884
+     - not run
+     - not run
+     - not run
+     - 38
+     - not run
+     - 3,112,427
+     - `Global routing`_
+   * - G3
+     - 1388ca2 with the stages below
+     - global route, stopped
+     - 67,884
+     - not run
+     - not run
+     - not run
+     - not converging after 24 iterations
+     - not run
+     - 3,112,427
+     - `Global routing`_
+   * - G4
+     - 1388ca2 with the stages below
+     - global route
+     - 67,884
+     - not run
+     - not run
+     - not run
+     - 187
+     - not run
+     - 3,112,427
+     - `Global routing`_
+   * - G5
+     - 1388ca2 with the stages below
+     - global route, antenna repair failed
+     - 67,884
+     - not run
+     - not run
+     - not run
+     - 38
+     - not run
+     - 3,112,427
+     - `Global routing`_
+   * - P4
+     - 1388ca2 with the stages below, placement density 0.35
+     - global route
+     - 67,884
+     - -0.703
+     - -6.392
+     - +0.009
+     - 0
+     - not run
+     - 3,134,629
+     - `Global routing`_
 
 Area is the cell area after repair, SRAMs included. The synthesis trials that set the lane FIFO depth are in their own record.
 
@@ -88,3 +198,136 @@ Timing-driven global placement was tried on an early netlist of the same size an
 .. image:: place_units.png
 
 The picture is of P3 after detailed placement, drawn by ``scripts/layout_picture.py``: transmit lanes blue, receive lanes red, transmit window green, receive window orange, bank arbiters purple, ingress, release and scheduler cyan, registers and tone map pink, SRAMs grey.
+
+Scan chains and clock trees
+---------------------------
+
+C1 to C4 start from the P3 placement. C1 stitched the chains in strips of the die, each walked up its west half and down its east half. After the clock tree and repair, setup missed on ``scan_out[0]`` and hold on the first flop of several chains::
+
+    5.17 ^ u_rx_arb0/rdata_reg[15]/CLK (sedfxtp_2)
+    6.55 v u_rx_arb0/rdata_reg[15]/Q
+    7.04 v wire5937/X (buf_12)
+    7.34 v scan_out[14] (out)
+   -0.05   slack (VIOLATED)
+
+The port budget of 10 ns leaves 2.8 ns of a cycle in mode func, and a chain that ends in the outer strip has about 1.5 mm of wire to the centre of the south edge. C2 ordered the chains in sectors about the scan pins instead, but the outermost sectors still end far away, and C2 missed on ``scan_out[14]`` (above). Hold repair left the paths from ``scan_in[n]`` to the first flop short by up to 0.2 ns, because that flop was clocked 0.3 ns after the mean arrival that the input delay counts from, and the resizer inserted no buffer on them.
+
+C3 takes the 2 n flops nearest the pins aside as the ends of the chains, so the long hop to a far sector lies between two flops, and puts a delay cell in front of every endpoint that hold repair leaves. The ``dlygate4sd3_1`` took 1.26 ns at ss, and with the 0.82 ns setup time of SCD it broke setup on those paths by 0.33 ns. C4 uses ``dlygate4sd1_1`` (0.11 ns at ff, 0.33 ns at ss), one a round, until hold is met without the margin, and 20 went in.
+
+The interface document requires ``scan_out`` to read 0 outside shift, which a plain stitch would not keep. From C4 the tie cell on each scan output is replaced by an ``and2_1`` of the last flop and ``scan_en``, which also removes the scan output paths from mode func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chain order
+     - Hold fix at the scan inputs
+     - WNS (ns)
+     - Hold WNS (ns)
+   * - C1
+     - strips
+     - none
+     - -0.109 (``scan_out[0]``)
+     - -0.178
+   * - C2
+     - sectors
+     - none
+     - -0.046 (``scan_out[14]``)
+     - -0.196
+   * - C3
+     - sectors, ends nearest the pins
+     - ``dlygate4sd3_1``
+     - -0.329 (``scan_in[7]``)
+     - +0.048
+   * - C4
+     - as C3, gated scan outputs
+     - ``dlygate4sd1_1``
+     - +0.119
+     - +0.048
+
+The setup miss of P3 on the grant loop of ``u_rx_arb1`` and ``u_rx_lane2`` (-0.61 ns once the tree is built) is repaired by setup repair in every run, with two resized cells.
+
+The tree has a long insertion delay, 4.9 ns at ss on average, because the tool balances the plain flops against the tree of the 305 clock gates and 16 SRAM clock pins, and put five ``clkbuf_16`` in front of the flops' root. Registers on port paths arrive between 4.33 and 5.24 ns at ss and between 1.54 and 1.87 ns at ff.
+
+Global routing
+--------------
+
+G1 routed C4 with the layer adjustments of placement (0.45, 0.35, 0.1 and 0.1 on met1 to met4). It had not cleared its overflow after 50 extra iterations and had started 50 more with one clock net's rule removed, each iteration taking 20 to 40 s, and it was stopped. A short trial of three iterations on the same database showed where the overflow lay::
+
+    violation type: Horizontal congestion
+        srcs: net:u_rx_window/_03644_ net:u_rx_window/_03651_ ...
+        comment: capacity:17 usage:20 overflow:3
+        bbox = (1559.4000, 607.2000) - (1566.3000, 614.1000) on Layer -
+
+Of its 6,016 overflowed tiles, most were in the receive window (x 1230 to 1870 um, y 500 to 950 um), and the rest along the pin edge of the south banks and over them, where the router had pushed wires around the window. The window holds 15,700 cells at about 40% density. Its storage rows are read through wide multiplexers, and only met3 carries long horizontal wires on a block routed up to met4.
+
+G2 took less of each layer away (0.3, 0.2, 0.05 and 0.05) and ended with 38 overflows in six tiles, all on the pin edge of ``u_rx_arb2``'s bank (y = 448.5 um), where its ``din`` and ``dout`` pins meet the wires of the window above::
+
+    met2            917090        291604           31.80%             0 /  1 /  5
+    met3            746957        202228           27.07%             2 /  0 / 25
+    met4            494876         67011           13.54%             0 /  2 /  8
+    Total          2980875        853675           28.64%             2 /  3 / 38
+
+G3 and G4 removed the double-spaced rule from the clock nets, to free tracks in the windows. G3, at the placement adjustments, was stopped at 24 extra iterations, and G4, at those of G2, ended with 187 overflows, 56 of the tiles on the same pin edge. The rule was put back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustments, met1 to met4
+     - Clock rule
+     - Overflow
+   * - G1
+     - 0.45, 0.35, 0.1, 0.1
+     - double spacing
+     - stopped
+   * - G2
+     - 0.3, 0.2, 0.05, 0.05
+     - double spacing
+     - 38
+   * - G3
+     - 0.45, 0.35, 0.1, 0.1
+     - removed
+     - stopped
+   * - G4
+     - 0.3, 0.2, 0.05, 0.05
+     - removed
+     - 187
+
+The flow keeps the adjustments of G2. G5 let G2's routes stand with their 38 overflows to reach antenna repair. The first repair found 1,581 violations, inserted 800 jumpers and 4,415 diodes, and then spent over an hour rerouting 2,949 nets around the overflow before it stopped::
+
+    [INFO GRT-0015] Inserted 4415 diodes.
+    [INFO GRT-0009] rerouting 2949 nets.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+A short variant with 10 congestion iterations and one antenna round ended global routing with 311 overflows and was stopped.
+
+P4 went back to global placement with a target density of 0.35 in place of 0.5, everything else as in G2, to spread the receive window. It routed globally with no overflow on any layer::
+
+    met1            820664        308176           37.55%             0 /  0 /  0
+    met2            917090        271479           29.60%             0 /  0 /  0
+    met3            746957        214914           28.77%             0 /  0 /  0
+    Total          2979587        832518           27.94%             0 /  0 /  0
+
+Its antenna repair took five rounds (1,798, 320, 139, 90 and 64 violations at their starts), inserted 8,125 diodes and 1,384 jumpers, and left 64 violations. The wider placement costs timing. Detailed placement read -0.485 ns (P3 -0.258 ns), the clock tree stage repaired it to +0.001 ns, and global route read -0.703 ns with a TNS of -6.39 ns and hold +0.009 ns. Clock insertion at ss fell from 4.9 to 4.5 ns on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Place density
+     - Overflow
+     - Antenna violations left
+     - WNS after global route (ns)
+   * - G5
+     - 0.5
+     - 38
+     - repair failed
+     - not run
+   * - P4
+     - 0.35
+     - 0
+     - 64
+     - -0.703
+
+P4 was run in a scratch build, and the flow settings still place at 0.5. No run reached detailed routing, so there is no final database, no GDS and no sign-off run. The next run should place at 0.35 (or lower the density only in the receive window), repair setup after global route, and take the antennas that remain to the detailed router.

@@ -1,0 +1,36 @@
+source $::env(LAG_SETTINGS)
+set build $::env(LAG_BUILD)
+set reports $::env(LAG_REPORTS)
+
+read_views
+read_db $build/5_3_groute.odb
+set block [ord::get_db_block]
+
+# The router's result depends on its thread count, so it is pinned here
+# rather than taken from the make variable.
+set_thread_count $route_threads
+
+# detailed route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $reports/droute_drc.rpt -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins droute
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written before any parasitics are read.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# timing
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LAG_SDC)
+check_antennas -report_file $reports/droute_antennas.txt
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage_timing droute

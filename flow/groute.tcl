@@ -1,0 +1,52 @@
+source $::env(LAG_SETTINGS)
+set build $::env(LAG_BUILD)
+set reports $::env(LAG_REPORTS)
+
+read_views
+read_db $build/5_2_cts.odb
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
+
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_sdc $::env(LAG_SDC)
+
+# SRAM antenna model
+# The kit's SRAM LEF gives its inputs no gate area, so check_antennas would
+# pass any wire into them. The run-time copy of the LEF adds one, and the
+# same figures are set on the master here.
+set sram_master [[ord::get_db] findMaster $sram]
+set pin ""
+set lef [open $build/lib/${sram}_antenna.lef]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+  if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    set model [[$sram_master findMTerm $pin] createDefaultAntennaModel]
+    $model addGateAreaEntry $area
+  }
+}
+close $lef
+
+# global route
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/groute_congestion.rpt
+
+# antennas
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/groute_antennas.txt
+check_placement -verbose
+global_connect
+check_supply_pins groute
+
+# timing
+estimate_parasitics -global_routing
+report_stage_timing groute
+
+write_db $build/5_3_groute.odb
