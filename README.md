@@ -25,14 +25,14 @@ The figures come from the runs named, recorded in `runs/runs.rst`. None is from 
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing), mutants (passing, with survivors listed below), the constraints of both modes, and the flow through detailed placement on the planned floorplan, with `signoff run --early` passing on the placed database.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing), mutants (30 of 30 and 16 of 20 caught) and coverage (98.4% of lines, 98.3% of branches) in CI, the constraints of both modes, the flow through detailed placement on the planned floorplan with `signoff run --early` passing on the placed database, the four-state check after reset, and the scan shift simulation through all sixteen chains of the stitched netlist (each with a self-test on a bad input).
 
 Open:
-- Nothing is signed off. The flow ends at detailed placement: scan chains, clock trees, routing, GDS and a whole sign-off run are still to come, and every check that needs them stands in `signoff/pending`.
-- Setup misses by 0.258 ns on three endpoints of the receive lanes' bank request loop (P3).
+- Nothing is signed off. The scan and clock tree stages run (C4: setup +0.119 ns, hold +0.048 ns, estimated), but global routing of the current placement overflows at the receive window and the south banks' pin edge (runs G1 to G5 in `runs/runs.rst`). A scratch placement at density 0.35 routed globally with no overflow and -0.70 ns of setup, which is the next run. There is no routed database, GDS or whole sign-off run, and every check that needs them stands in `signoff/pending`.
+- Clock insertion delay is about 4.9 ns at ss, and port registers spread from 4.33 to 5.24 ns, which may miss the port skew bar.
 - The cell count is 67,884 against the planned 36,000, with the lane FIFO depth at the low end of its range (`runs/synthesis_size.rst`).
-- Mutants that survive the bench (the draw of the sign-off command): a constant bit in the APB read multiplexer, the resend search's second find-first, the owner match in halfword aging, the age comparison, a transmit lane's held request, the register read capture, a transmit lane's output slot enable and bit 9 of the aging tick counter.
-- The protocol models run outside CI (`make model`).
+- Mutants that survive the bench: a transmit lane's held request (98) and output slot enable (103), the register read capture instant (102) and the reset of the scheduler's send pointer (107). None changes a behaviour that the interface chapter states.
+- The protocol models (`make model`, outside CI) are committed without a recorded result, and `doc/protocol_models.rst` is not written yet.
 
 ## Use
 
