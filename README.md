@@ -32,7 +32,7 @@ Open:
 - Clock insertion delay is about 4.9 ns at ss, and port registers spread from 4.33 to 5.24 ns, which may miss the port skew bar.
 - The cell count is 67,884 against the planned 36,000, with the lane FIFO depth at the low end of its range (`runs/synthesis_size.rst`).
 - Mutants that survive the bench: a transmit lane's held request (98) and output slot enable (103), the register read capture instant (102) and the reset of the scheduler's send pointer (107). None changes a behaviour that the interface chapter states.
-- The protocol models (`make model`, outside CI) are committed without a recorded result, and `doc/protocol_models.rst` is not written yet.
+- The protocol models (`make model`, outside CI) pass: the message model explored 3,078,655 states in 127 s and the pipeline model 360,648 in 181 s (`doc/protocol_models.rst`). Their findings are not yet turned into bench cases, and two are not yet checked against the RTL: the align-stage bypass that keeps `ack_limit` from moving back on consecutive acknowledgments, and the deadlock with `ACK_INTERVAL` at 0 when acknowledgments can be lost.
 
 ## Use
 
@@ -46,4 +46,4 @@ It runs the sign-off command on the lock, design, bench and mutants, the flow th
 
 ## Documents
 
-The specification is `doc/plan.rst`, with the chapters `doc/plan_tx.rst`, `doc/plan_rx.rst`, `doc/plan_common.rst` and `doc/physical.rst`, the interface in `doc/interface.rst`, the testbench in `doc/verification.rst` and the review table in `doc/design_review.rst`.
+The specification is `doc/plan.rst`, with the chapters `doc/plan_tx.rst`, `doc/plan_rx.rst`, `doc/plan_common.rst` and `doc/physical.rst`, the interface in `doc/interface.rst`, the testbench in `doc/verification.rst`, the protocol models in `doc/protocol_models.rst` and the review table in `doc/design_review.rst`.
