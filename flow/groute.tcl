@@ -2,15 +2,7 @@ source $::env(LAG_SETTINGS)
 set build $::env(LAG_BUILD)
 set reports $::env(LAG_REPORTS)
 
-read_views
-read_db $build/5_2_cts.odb
-set block [ord::get_db_block]
-set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
-
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [open_stage $build/5_2_cts.odb]
 set ::clock_tree_built 1
 read_sdc $::env(LAG_SDC)
 

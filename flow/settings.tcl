@@ -148,3 +148,15 @@ proc report_stage_timing {stage} {
     -format full_clock_expanded > $reports/${stage}_hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
+
+proc open_stage {database} {
+  global dont_use_cells platform signal_layers clock_layers
+  read_views
+  read_db $database
+  set_dont_use [get_lib_cells [lmap cell $dont_use_cells {string cat */ $cell}]]
+  source $platform/setRC.tcl
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  return [ord::get_db_block]
+}
