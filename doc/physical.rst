@@ -41,7 +41,7 @@ The core margin is a whole number of sites and rows, so the rows and the routing
 Macro rows
 ~~~~~~~~~~
 
-Each macro has its port-0 pins (address, data, mask) along one long edge on met4, its port-0 control pins (``clk0``, ``csb0``, ``web0`` and the upper address bits) on one short edge on met3, and the port-1 pins, which are tied off, on the other short edge and the far long edge.
+Each macro has its port-0 pins (address, data, mask) along one long edge on met4, its port-0 control pins (``clk0``, ``csb0``, ``web0`` and the upper address bits) on one short edge on met3, and the port-1 pins, which are held idle, on the other short edge and the far long edge.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ Every exception bounds a path rather than removing it. Each ``set_max_delay`` is
 
 In mode shift the last path starts at ``rst_n``, whose own budget of 10 ns leaves 2.8 ns of the 12.8 ns bound for the reset tree and the bypass. At global placement it misses by 1.5 ns (an estimate before repair), and it is open.
 
-The case analysis of the test inputs is the only other exception. The macros' port-1 clock pins are tied low, so they are the only unclocked register pins, and the placement check accepts exactly those.
+The case analysis of the test inputs is the only other exception. The macros' port-1 clock pins are on ``clk``, so no register pin is unclocked, and the placement check accepts no finding of ``check_setup``.
 
 Flow
 ----
@@ -326,7 +326,7 @@ Global placement
 Every flop is replaced by its scan twin of the same drive (``dfrtp`` by ``sdfrtp`` and so on). The scan enables join ``scan_en`` now, and each scan input is held on its flop's own output until the chains are stitched in a later stage. Tie cells are split so that each tied pin has its own. The stage then stops on any of these:
 
 - a warning while the SDC is read, which catches a pattern that matches nothing,
-- anything that ``check_setup`` reports (unconstrained endpoints, unclocked registers, loops, clocks), other than the tied port-1 clock pins of the macros,
+- anything that ``check_setup`` reports (unconstrained endpoints, unclocked registers, loops, clocks),
 - a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
 - a supply pin on no net.
 

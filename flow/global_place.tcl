@@ -72,14 +72,12 @@ set report [open $reports/check_setup.txt w]
 puts -nonewline $report $setup_log
 close $report
 
-# Port 1 of every macro is tied off, its clock too, so those clock pins are
-# the only unclocked register pins allowed.
 set findings {}
 foreach line [split $setup_log "\n"] {
   set item [string trim $line]
-  if {$item eq "" || [string match "Warning: There are * unclocked register/latch pins." $line]} continue
-  if {[string match "  *" $line] && [string match */u_sram/u_macro/clk1 $item]} continue
-  lappend findings $item
+  if {$item ne ""} {
+    lappend findings $item
+  }
 }
 if {[llength $findings]} {
   error "place: check_setup is not clean ([lindex $findings 0]), see $reports/check_setup.txt"
