@@ -62,7 +62,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,046,060
      - `Placement of the full-size design`_
    * - C1
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - clock tree
      - 67,884
      - -0.109
@@ -73,7 +73,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,458
      - `Scan chains and clock trees`_
    * - C2
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - clock tree
      - 67,884
      - -0.046
@@ -84,7 +84,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,318
      - `Scan chains and clock trees`_
    * - C3
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - clock tree
      - 67,884
      - -0.329
@@ -95,7 +95,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,302
      - `Scan chains and clock trees`_
    * - C4
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - clock tree
      - 67,884
      - +0.119
@@ -106,7 +106,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Scan chains and clock trees`_
    * - G1
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - global route, stopped
      - 67,884
      - not run
@@ -117,7 +117,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Global routing`_
    * - G2
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - global route
      - 67,884
      - not run
@@ -128,7 +128,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Global routing`_
    * - G3
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - global route, stopped
      - 67,884
      - not run
@@ -139,7 +139,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Global routing`_
    * - G4
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - global route
      - 67,884
      - not run
@@ -150,7 +150,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Global routing`_
    * - G5
-     - 1388ca2 with the stages below
+     - RTL of 1388ca2, stages as committed in 935cc15
      - global route, antenna repair failed
      - 67,884
      - not run
@@ -161,7 +161,7 @@ Every run below is of the full-size design on sky130hd, at the flow settings of 
      - 3,112,427
      - `Global routing`_
    * - P4
-     - 1388ca2 with the stages below, placement density 0.35
+     - RTL of 1388ca2, stages as committed in 935cc15, placement density 0.35
      - global route
      - 67,884
      - -0.703
