@@ -12,6 +12,7 @@ set_thread_count $route_threads
 # database in a stage of its own.
 read_spef -corner $setup_corner $build/5_5_extract_max.spef
 read_spef -corner $hold_corner $build/5_5_extract_min.spef
+read_spef -corner tt_025C_1v80 $build/5_5_extract_nom.spef
 report_stage_timing eco_before
 
 remove_fillers
@@ -79,12 +80,75 @@ proc unchanged {inst} {
     [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
+# The tree's non-default rules come off before the incremental global
+# route. Under congestion the router dropped them from three clock nets and
+# then stopped on a heap underflow in its maze search (GRT-0183, E5); the
+# sign-off command's notes on closing give the same cure for the same
+# fault. The routed clock wires keep their wider spacing; only rerouted
+# clock wires take the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rules taken off $ndr_nets nets"
+
 global_route -start_incremental
+
+# clock pins
+# The tree builder hung a few registers on inner nets of the tree, whose
+# wires run hundreds of microns to the next level's buffers, and their clock
+# pins had the slowest edges at the typical corner (T3: 248.9 ps at
+# u_rx_arb3/rdata_reg[28]/CLK, on a level-6 net that reaches 500 um south;
+# 41 pins over the specification's 150 ps). Each net with such pins gets a
+# buffer among them that drives only them, ahead of timing repair, which
+# then answers the delay that it adds. The bar lies below the limit since
+# this extraction read lower edges than sign-off's.
+set clock_pin_bar 0.130
+set slow_pins [dict create]
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  sta::redirect_string_begin
+  report_slews -scenes tt_025C_1v80 $pin
+  set slews [sta::redirect_string_end]
+  set worst 0.0
+  foreach {match slew} [regexp -all -inline {[0-9.]+:([0-9.]+)} $slews] {
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $clock_pin_bar} {
+    dict lappend slow_pins [[$iterm getNet] getName] $pin
+    dict set slow_nets [[$iterm getNet] getName] [get_nets -of_objects $pin]
+  }
+}
+set clock_pin_buffers 0
+dict for {name pins} $slow_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [dict get $slow_nets $name] -load_pins $pins \
+    -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
+  puts "eco: clock pin buffer $clock_pin_buffers on $name for [llength $pins] pins"
+  incr clock_pin_buffers
+}
+puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock_pin_bar ns at tt, $clock_pin_buffers buffers"
+
 repair_design
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+report_stage_timing eco_repair
 
 # Cells that kept their master and place are held, so that only new and
 # resized cells move and the router has only their nets to redo. A resized
@@ -143,36 +207,5 @@ global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# antennas
-# The detailed route stage leaves its antennas to this stage. A repair round
-# on routed wires reruns the router from its first pass, so there is one.
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 1} {
-  repair_antennas $diode_cell -ratio_margin 10
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  incr antenna_rounds
-}
-puts "eco: $antenna_rounds antenna repair rounds"
-
-# fill
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
-check_supply_pins eco
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-
-# timing
-# Extraction can change the wires that it reads, so it comes after the
-# database and DEF are written.
-check_antennas -report_file $reports/eco_antennas.txt
-set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-foreach {corner rc} $rc_rules {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $build/6_final_$rc.spef
-}
-foreach {corner rc} $rc_rules {
-  read_spef -corner $corner $build/6_final_$rc.spef
-}
-report_stage_timing eco
+write_db $build/6_1_eco.odb

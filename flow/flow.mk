@@ -25,9 +25,15 @@ export LAG_THREADS := $(FLOW_THREADS)
 export LAG_TIMING_DRIVEN = $(FLOW_TIMING_DRIVEN)
 export QT_QPA_PLATFORM := offscreen
 
+# Each library corner is paired with the extraction rules of its RC corner.
+# The ECO reads the setup and hold corners for repair and the typical one
+# for the clock pins' slew; the final timing report and the hand-off views
+# read all three.
+RC_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: picture synth floorplan pdn place scan cts groute droute eco gds ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: picture synth floorplan pdn place scan cts groute droute eco finish final-extract gds ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -38,7 +44,9 @@ scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 groute: $(FLOW_BUILD)/5_3_groute.odb
 droute: $(FLOW_BUILD)/5_4_droute.odb
-eco: $(FLOW_BUILD)/6_final.odb
+eco: $(FLOW_BUILD)/6_1_eco.odb
+finish: $(FLOW_BUILD)/6_final.odb
+final-extract: $(FLOW_BUILD)/6_final_max.spef
 gds: $(FLOW_BUILD)/6_final.gds
 
 # CI places without timing-driven reweighting to stay within its time.
@@ -81,10 +89,16 @@ $(FLOW_BUILD)/5_4_droute.digest: $(FLOW_BUILD)/5_3_groute.odb FORCE
 	$(call digest,$(FLOW_BUILD)/5_3_groute.odb flow/droute.tcl $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/5_5_extract.digest: $(FLOW_BUILD)/5_4_droute.odb FORCE
-	$(call digest,$(FLOW_BUILD)/5_4_droute.odb flow/extract.tcl $(FLOW_SETTINGS))
+	$(call digest,$(FLOW_BUILD)/5_4_droute.odb flow/extract.tcl $(FLOW_SETTINGS),$(RC_CORNERS))
 
-$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef FORCE
-	$(call digest,$(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef $(FLOW_BUILD)/5_5_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+$(FLOW_BUILD)/6_1_eco.digest: $(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef FORCE
+	$(call digest,$(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef $(FLOW_BUILD)/5_5_extract_nom.spef $(FLOW_BUILD)/5_5_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_1_eco.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_1_eco.odb flow/finish.tcl $(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/6_3_extract.digest: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_final.odb flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC),$(RC_CORNERS))
 
 $(FLOW_BUILD)/6_final.gds.digest: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call digest,$(FLOW_BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
@@ -138,11 +152,21 @@ $(FLOW_BUILD)/5_4_droute.odb: $(FLOW_BUILD)/5_4_droute.digest
 	@grep -c "violation type" $(FLOW_REPORTS)/droute_drc.rpt || true
 
 $(FLOW_BUILD)/5_5_extract_max.spef: $(FLOW_BUILD)/5_5_extract.digest
-	$(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_extract.log; exit 1; }
+	LAG_EXTRACT="5_4_droute 5_5_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_extract.log; exit 1; }
+
+$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/6_1_eco.digest
+	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_1_eco.log; exit 1; }
+	@cat $(FLOW_REPORTS)/eco_before_timing.txt
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
-	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_eco.log; exit 1; }
-	@cat $(FLOW_REPORTS)/eco_before_timing.txt $(FLOW_REPORTS)/eco_timing.txt
+	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_2_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_finish.log; exit 1; }
+	@grep -h "antenna repair rounds" $(FLOW_LOGS)/6_2_finish.log
+
+$(FLOW_BUILD)/6_final_max.spef: $(FLOW_BUILD)/6_3_extract.digest
+	LAG_EXTRACT="6_final 6_final final" LAG_EXTRACT_RC="$(RC_CORNERS)" \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_3_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_extract.log; exit 1; }
+	@cat $(FLOW_REPORTS)/final_timing.txt
 
 # gds
 GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -162,12 +186,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.gds.digest
 
 # hand-off views
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
 .PHONY: handoff
-handoff: $(FLOW_BUILD)/6_final.gds
+handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_max.spef
 	@mkdir -p $(HANDOFF) $(FLOW_LOGS)
-	for view in physical:ss_100C_1v60:max $(addprefix timing:,$(HANDOFF_CORNERS)); do \
+	for view in physical:ss_100C_1v60:max $(addprefix timing:,$(RC_CORNERS)); do \
 	  IFS=: read kind corner rc <<< "$$view"; \
 	  LAG_HANDOFF=$(HANDOFF) LAG_VIEW=$$kind LAG_CORNER=$$corner LAG_RC=$$rc $(OPENROAD) flow/handoff.tcl \
 	    > $(FLOW_LOGS)/handoff_$${kind}_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_$${kind}_$$corner.log; exit 1; }; \
