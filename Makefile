@@ -80,8 +80,10 @@ signoff: $(FLOW_BUILD)/6_final.gds $(SRAM_ANTENNA_LEF)
 	$(MAKE) -k signoff-run final-scan final-xcheck final-floorplan banned-cells \
 	  ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag
 
+# The whole run writes its figures to runs/signoff.csv, which is committed
+# with the records of the run.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/lag
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) -j $(THREADS) --out build/signoff/lag --record
 
 final-scan:
 	$(MAKE) -k scan-shift scan-shift-selftest SCAN_DB=$(FINAL_DB) SCAN_WORK=$(FINAL_WORK)

@@ -33,7 +33,7 @@ RC_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
 OPENROAD := openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: picture synth floorplan pdn place scan cts groute droute eco finish final-extract gds ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
+.PHONY: picture routed-picture synth floorplan pdn place scan cts groute droute eco finish final-extract gds ci-flow clean-flow check-floorplan check-floorplan-selftest FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -223,6 +223,12 @@ clean-flow:
 FORCE:
 
 # layout picture by unit
+ROUTED_PICTURE ?= $(FLOW_REPORTS)/routed.png
+
+# the routed layout, drawn from the final GDS
+routed-picture: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/routed_picture.py $< $(ROUTED_PICTURE)
+
 PICTURE_DB ?= $(FLOW_BUILD)/4_place.odb
 PICTURE ?= $(FLOW_REPORTS)/place_units.png
 
