@@ -2,24 +2,20 @@ source $::env(LAG_SETTINGS)
 set build $::env(LAG_BUILD)
 set reports $::env(LAG_REPORTS)
 
-# The repaired and rerouted database of the ECO stage gets its antenna
-# repair, fill and supply connections here, and is written as the final
-# database and DEF. The ECO stage writes its routed database first, so that
-# a fault in this stage's global router leaves the repair to restart from.
+# The repaired and rerouted database of the ECO stage gets its fill and
+# supply connections here, and is written as the final database and DEF.
 set block [open_stage $build/6_1_eco.odb]
-set_thread_count $route_threads
 
 # antennas
-# A repair round on routed wires inserts diodes, legalizes them and reruns
-# the router from its first pass, so each round costs about a whole route.
-check_antennas -report_file $reports/finish_antennas_before.txt
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 1} {
-  repair_antennas $diode_cell -ratio_margin 10
-  detailed_route -output_drc $reports/finish_drc.rpt -verbose 1
-  incr antenna_rounds
-}
-puts "finish: $antenna_rounds antenna repair rounds"
+# The antennas are only reported. A repair round on the routed wires
+# (repair_antennas, then detailed_route from its first pass) stopped in
+# E6's third pass on a reset pin for which the router found no access point
+# (DRT-1231), although its pin access step gave that pin three. Destroying
+# the wires of that net and routing again met the same fault on another
+# reset pin, and the third route ended with 11,158 violations that its
+# passes no longer touched. Until the cause is found, the round is left out
+# and the antennas stay an open item of the sign-off.
+check_antennas -report_file $reports/finish_antennas.txt
 
 # fill
 filler_placement $fill_cells
@@ -29,4 +25,3 @@ check_supply_pins finish
 
 write_db $build/6_final.odb
 write_def $build/6_final.def
-check_antennas -report_file $reports/finish_antennas.txt

@@ -161,7 +161,7 @@ $(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/6_1_eco.digest
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
 	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_2_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_finish.log; exit 1; }
-	@grep -h "antenna repair rounds" $(FLOW_LOGS)/6_2_finish.log
+	@grep -h "ANT-0002" $(FLOW_LOGS)/6_2_finish.log
 
 $(FLOW_BUILD)/6_final_max.spef: $(FLOW_BUILD)/6_3_extract.digest
 	LAG_EXTRACT="6_final 6_final final" LAG_EXTRACT_RC="$(RC_CORNERS)" \

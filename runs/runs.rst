@@ -764,6 +764,8 @@ R4 routed G11 in detail. Its first pass left 50,937 violations (R3: 56,289), and
      - 1
      - 0
 
+G13 repeated G12 in a scratch session of the global route stage of d5d08c8, on C7's database, with ``repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion``. With congestion allowed the repair ended in 262 seconds on 4 threads: its five rounds inserted 1,312 jumpers and 8,740 diodes, from 2,164 violations down to 36, and the antenna check then found 9 nets. Overflow stayed at 65. The diodes cost setup on the routes' estimate, -1.386 ns against G11's -0.954 ns (TNS -40.75 ns against -13.55 ns), and 21,871 um2 of cell area; hold stayed at +0.006 ns. R5 routed G13 in detail with the flow's detailed route stage: 53,487 violations after the first pass, none after the ninth, in 55 minutes on 8 threads beside another run, and 230 antenna nets, against R4's 1,237. The flow does not yet repair at global route; the cost of the diodes in setup after the ECO is in E7.
+
 ECO on the routability-driven placement
 ---------------------------------------
 
@@ -802,6 +804,19 @@ E5 is the stage of 9e29052 on R4, with the same repair as E3. Its first route cl
 The stage writes its database only after the antenna round, so E5 left none. Two changes are open for the next run: write the repaired and routed database before the antenna round, so that the round can be repeated on its own, and find why the incremental route fails on a signal net there.
 
 The ten-pass limit of 0874579 answered a symptom, since the 36 violations that did not clear sat on the overlaps, and E5 cleared its first route in six passes without it being reached. From 5b221ab the stage lets the router run to its own end again, so that the antenna route, which starts from the first pass and needed thirteen passes in R4, is not cut short.
+
+E6 is the make flow of d5d08c8 on R4, in which the ECO is two stages. The ECO stage (``flow/eco.tcl``) repairs and reroutes and writes ``6_1_eco.odb``, and the finish stage (``flow/finish.tcl``) repairs the antennas, fills and writes the final database, so that a fault in the antenna round leaves the repaired routes to start from. The extract stage now writes all three RC corners, and the ECO stage reads the typical one for the clock pins' slew. Before repair the extraction read setup -1.787 ns (TNS -73.73 ns) and hold +0.007 ns, in line with T3, where hold passed at every corner; the hold figure of -0.177 ns recorded for E2 to E5 came from E2's in-session extraction and was not read again in E3 to E5.
+
+* The tree's non-default rules came off its 630 nets before the incremental global route (the GRT-0183 of E5).
+* 68 register clock pins had an edge slower than 130 ps at tt, on 25 nets. 20 of those nets are inner nets of the tree (``clknet_6_*_0_clk_regs``) with one to three registers hung on them, and the others are leaves behind the tone map's duration gates and a lane's row and serial clocks. Each net got a ``clkbuf_8`` among its slow pins.
+* Design repair resized 335 cells and inserted 75 buffers for 401 slew and 62 capacitance violations, setup repair resized 34 cells, and hold repair inserted 66 buffers (RSZ-0064: some endpoints stayed within the 50 ps margin but above zero). On the routes' extraction with estimates for the new nets, setup read +0.017 ns and hold +0.010 ns.
+* 2,913 nets were routed again. The router's passes left 12,806, 1,627, 1,185, 41 and 0 violations, in 9 minutes 11 seconds on 8 threads, and the stage wrote ``6_1_eco.odb``.
+
+The finish stage found 1,211 antenna nets, and ``repair_antennas`` inserted 4,100 diodes, of which legalization moved 609; with every other cell held, none of those moved. Its route left 25,764 and 5,696 violations after its first two passes, and in the third it stopped::
+
+    [ERROR DRT-1231] Pin u_rx_window/slot_owner_reg\[43\]/RESET_B does not have access point
+
+A scratch session that repeated the round on ``6_1_eco.odb`` and ran the router's pin access step found three access points on that pin and no pin without one, and no diode within 3 um of the register. The pin's net, ``net1071``, is a reset net that the round did not touch. The sign-off command's notes on closing report the same fault after an ECO and cure it by destroying the wires of such nets and routing again. A version of the finish stage that did so, up to three times, met the same fault on another reset pin (``u_tx_lane1/copy_seq_reg[14]/RESET_B``, ``net1093``) after passes of 31,474 and 11,382 violations, and its third route went from 36,953 violations to 11,158 by the sixth pass and then ran 59 more passes of no time each at 11,158 until the router's own limit. The aborted routes had left the database in a state that the router no longer repaired. That database was discarded. From then on the finish stage (``flow/finish.tcl``) only reports the antennas and fills, so the final database is the ECO's routes with 1,211 antenna nets, and the antenna round waits for the cause of DRT-1231.
 
 Whole sign-off on the routed database
 -------------------------------------
