@@ -20,6 +20,18 @@ set_case_analysis 1 [get_ports scan_en]
 # to reach thousands of flops and both reset synchronizers within the cycle.
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
+# crossings
+# The chains are stitched within each clock domain, so while they shift no
+# captured path runs from pclk to clk. The crossings' own paths end on D
+# inputs, which the scan enable, held at 1, deselects in every flop, but the
+# library's hold check on D has no condition on it. The two trees' insertion
+# delays differ by about 4 ns, so those checks failed hold by up to 2.67 ns
+# at ss in T4.
+set_false_path -from [get_clocks pclk] -to [get_clocks clk]
+# For the same reason no captured path runs from clk to pclk while the
+# chains shift.
+set_false_path -from [get_clocks clk] -to [get_clocks pclk]
+
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {lane_tx_data* lane_tx_first* lane_tx_valid* lane_rx_ready*}]

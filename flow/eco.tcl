@@ -2,7 +2,12 @@ source $::env(LAG_SETTINGS)
 set build $::env(LAG_BUILD)
 set reports $::env(LAG_REPORTS)
 
-set block [open_stage $build/5_4_droute.odb]
+# LAG_ECO names the routed database, the prefix of its SPEF files and the
+# database that the round writes. The first round works on the detailed
+# route, and a second one on the first round's routes, since the reroute
+# of the first changes the wires that its repair was judged on.
+lassign $::env(LAG_ECO) input spef output
+set block [open_stage $build/$input.odb]
 set ::clock_tree_built 1
 read_sdc $::env(LAG_SDC)
 set_thread_count $route_threads
@@ -10,10 +15,10 @@ set_thread_count $route_threads
 # parasitics
 # Repair reads the setup and hold corners, extracted from the routed
 # database in a stage of its own.
-read_spef -corner $setup_corner $build/5_5_extract_max.spef
-read_spef -corner $hold_corner $build/5_5_extract_min.spef
-read_spef -corner tt_025C_1v80 $build/5_5_extract_nom.spef
-report_stage_timing eco_before
+read_spef -corner $setup_corner $build/${spef}_max.spef
+read_spef -corner $hold_corner $build/${spef}_min.spef
+read_spef -corner tt_025C_1v80 $build/${spef}_nom.spef
+report_stage_timing ${output}_before
 
 remove_fillers
 
@@ -148,7 +153,7 @@ repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-report_stage_timing eco_repair
+report_stage_timing ${output}_repair
 
 # Cells that kept their master and place are held, so that only new and
 # resized cells move and the router has only their nets to redo. A resized
@@ -205,7 +210,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
 check_placement -verbose
-write_db $build/6_1_eco.odb
+write_db $build/$output.odb

@@ -2,9 +2,10 @@ source $::env(LAG_SETTINGS)
 set build $::env(LAG_BUILD)
 set reports $::env(LAG_REPORTS)
 
-# The repaired and rerouted database of the ECO stage gets its fill and
-# supply connections here, and is written as the final database and DEF.
-set block [open_stage $build/6_1_eco.odb]
+# The repaired and rerouted database of the ECO's second round gets its
+# fill and supply connections here, and is written as the final database
+# and DEF.
+set block [open_stage $build/6_2_eco.odb]
 
 # antennas
 # The antennas are only reported. A repair round on the routed wires

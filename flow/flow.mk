@@ -44,7 +44,7 @@ scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 groute: $(FLOW_BUILD)/5_3_groute.odb
 droute: $(FLOW_BUILD)/5_4_droute.odb
-eco: $(FLOW_BUILD)/6_1_eco.odb
+eco: $(FLOW_BUILD)/6_2_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 final-extract: $(FLOW_BUILD)/6_final_max.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -94,10 +94,16 @@ $(FLOW_BUILD)/5_5_extract.digest: $(FLOW_BUILD)/5_4_droute.odb FORCE
 $(FLOW_BUILD)/6_1_eco.digest: $(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef FORCE
 	$(call digest,$(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef $(FLOW_BUILD)/5_5_extract_nom.spef $(FLOW_BUILD)/5_5_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
 
-$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_1_eco.odb FORCE
-	$(call digest,$(FLOW_BUILD)/6_1_eco.odb flow/finish.tcl $(FLOW_SETTINGS))
+$(FLOW_BUILD)/6_2_extract.digest: $(FLOW_BUILD)/6_1_eco.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_1_eco.odb flow/extract.tcl $(FLOW_SETTINGS),$(RC_CORNERS))
 
-$(FLOW_BUILD)/6_3_extract.digest: $(FLOW_BUILD)/6_final.odb FORCE
+$(FLOW_BUILD)/6_2_eco.digest: $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_2_extract_max.spef FORCE
+	$(call digest,$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_2_extract_max.spef $(FLOW_BUILD)/6_2_extract_nom.spef $(FLOW_BUILD)/6_2_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_2_eco.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_2_eco.odb flow/finish.tcl $(FLOW_SETTINGS))
+
+$(FLOW_BUILD)/6_4_extract.digest: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call digest,$(FLOW_BUILD)/6_final.odb flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC),$(RC_CORNERS))
 
 $(FLOW_BUILD)/6_final.gds.digest: $(FLOW_BUILD)/6_final.odb FORCE
@@ -156,16 +162,26 @@ $(FLOW_BUILD)/5_5_extract_max.spef: $(FLOW_BUILD)/5_5_extract.digest
 	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_extract.log; exit 1; }
 
 $(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/6_1_eco.digest
-	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_1_eco.log; exit 1; }
-	@cat $(FLOW_REPORTS)/eco_before_timing.txt
+	LAG_ECO="5_4_droute 5_5_extract 6_1_eco" \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_1_eco.log; exit 1; }
+	@cat $(FLOW_REPORTS)/6_1_eco_before_timing.txt $(FLOW_REPORTS)/6_1_eco_repair_timing.txt
+
+$(FLOW_BUILD)/6_2_extract_max.spef: $(FLOW_BUILD)/6_2_extract.digest
+	LAG_EXTRACT="6_1_eco 6_2_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_2_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_extract.log; exit 1; }
+
+$(FLOW_BUILD)/6_2_eco.odb: $(FLOW_BUILD)/6_2_eco.digest
+	LAG_ECO="6_1_eco 6_2_extract 6_2_eco" \
+	  $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_eco.log; exit 1; }
+	@cat $(FLOW_REPORTS)/6_2_eco_before_timing.txt $(FLOW_REPORTS)/6_2_eco_repair_timing.txt
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
-	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_2_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_finish.log; exit 1; }
-	@grep -h "ANT-0002" $(FLOW_LOGS)/6_2_finish.log
+	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_3_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish.log; exit 1; }
+	@grep -h "ANT-0002" $(FLOW_LOGS)/6_3_finish.log
 
-$(FLOW_BUILD)/6_final_max.spef: $(FLOW_BUILD)/6_3_extract.digest
+$(FLOW_BUILD)/6_final_max.spef: $(FLOW_BUILD)/6_4_extract.digest
 	LAG_EXTRACT="6_final 6_final final" LAG_EXTRACT_RC="$(RC_CORNERS)" \
-	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_3_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_extract.log; exit 1; }
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_4_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_4_extract.log; exit 1; }
 	@cat $(FLOW_REPORTS)/final_timing.txt
 
 # gds

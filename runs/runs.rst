@@ -764,7 +764,7 @@ R4 routed G11 in detail. Its first pass left 50,937 violations (R3: 56,289), and
      - 1
      - 0
 
-G13 repeated G12 in a scratch session of the global route stage of d5d08c8, on C7's database, with ``repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion``. With congestion allowed the repair ended in 262 seconds on 4 threads: its five rounds inserted 1,312 jumpers and 8,740 diodes, from 2,164 violations down to 36, and the antenna check then found 9 nets. Overflow stayed at 65. The diodes cost setup on the routes' estimate, -1.386 ns against G11's -0.954 ns (TNS -40.75 ns against -13.55 ns), and 21,871 um2 of cell area; hold stayed at +0.006 ns. R5 routed G13 in detail with the flow's detailed route stage: 53,487 violations after the first pass, none after the ninth, in 55 minutes on 8 threads beside another run, and 230 antenna nets, against R4's 1,237. The flow does not yet repair at global route; the cost of the diodes in setup after the ECO is in E7.
+G13 repeated G12 in a scratch session of the global route stage of d5d08c8, on C7's database, with ``repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion``. With congestion allowed the repair ended in 262 seconds on 4 threads: its five rounds inserted 1,312 jumpers and 8,740 diodes, from 2,164 violations down to 36, and the antenna check then found 9 nets. Overflow stayed at 65. The diodes cost setup on the routes' estimate, -1.386 ns against G11's -0.954 ns (TNS -40.75 ns against -13.55 ns), and 21,871 um2 of cell area; hold stayed at +0.006 ns. R5 routed G13 in detail with the flow's detailed route stage: 53,487 violations after the first pass, none after the ninth, in 55 minutes on 8 threads beside another run, and 230 antenna nets, against R4's 1,237. The flow does not yet repair at global route; E7 measures the diodes' cost in setup after the ECO.
 
 ECO on the routability-driven placement
 ---------------------------------------
@@ -817,6 +817,8 @@ The finish stage found 1,211 antenna nets, and ``repair_antennas`` inserted 4,10
     [ERROR DRT-1231] Pin u_rx_window/slot_owner_reg\[43\]/RESET_B does not have access point
 
 A scratch session that repeated the round on ``6_1_eco.odb`` and ran the router's pin access step found three access points on that pin and no pin without one, and no diode within 3 um of the register. The pin's net, ``net1071``, is a reset net that the round did not touch. The sign-off command's notes on closing report the same fault after an ECO and cure it by destroying the wires of such nets and routing again. A version of the finish stage that did so, up to three times, met the same fault on another reset pin (``u_tx_lane1/copy_seq_reg[14]/RESET_B``, ``net1093``) after passes of 31,474 and 11,382 violations, and its third route went from 36,953 violations to 11,158 by the sixth pass and then ran 59 more passes of no time each at 11,158 until the router's own limit. The aborted routes had left the database in a state that the router no longer repaired. That database was discarded. From then on the finish stage (``flow/finish.tcl``) only reports the antennas and fills, so the final database is the ECO's routes with 1,211 antenna nets, and the antenna round waits for the cause of DRT-1231.
+
+E7 ran the ECO stage of d5d08c8 in a scratch build folder on R5, the route of G13's antenna repair, after the extract stage. The diodes cost setup: the extraction read -2.499 ns (TNS -200.13 ns) before repair, against -1.787 ns on R4, with hold at +0.012 ns. 72 register clock pins on 27 nets got their own buffer. Design repair resized 340 cells and inserted 94 buffers for 419 slew and 75 capacitance violations, setup repair resized 38 cells and stopped at -0.147 ns (TNS -0.285 ns), and hold repair inserted 80 buffers, ending at +0.025 ns. The 2,991 rerouted nets left 14,270, 1,968, 1,462, 45 and 0 violations in 7 minutes 23 seconds. Repair at global route thus trades 1,000 antenna nets for 0.7 ns of setup that the ECO's repair did not fully win back. E7's database was not signed off.
 
 Whole sign-off on the routed database
 -------------------------------------
