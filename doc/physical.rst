@@ -308,9 +308,9 @@ The flow is the team's own Tcl, one script per stage, run by make from ``flow/fl
      - ``5_5_extract_max.spef``, ``_nom``, ``_min``
      - extraction of the routed database at the three RC corners
    * - ``eco``
-     - ``flow/eco.tcl``
-     - ``6_1_eco.odb``
-     - taps in short rows, clock-pin buffers, repair on extracted parasitics, reroute
+     - ``flow/eco.tcl``, ``flow/extract.tcl``
+     - ``6_1_eco.odb``, ``6_2_extract_*.spef``, ``6_2_eco.odb``
+     - taps in short rows, clock-pin buffers, repair on extracted parasitics, reroute; a second round on the extraction of the first round's routes
    * - ``finish``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.def``
@@ -400,9 +400,9 @@ Detailed routing
 ECO
 ~~~
 
-``flow/eco.tcl`` works on the routed database. The rows between the outer macros' halos and the core edge are shorter than the tap distance, so ``tapcell`` leaves them without a tap, and the stage puts a tap in the free site nearest the middle of every row that has none. It reads the parasitics of the three corners, which the extract stage wrote with the kit's rules of their RC corners (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``). The extraction has a stage of its own because the extractor re-encodes the wires that it reads, and a router given those wires found over a million violations. The tree's non-default rules come off every net before the incremental global route, since under congestion the router dropped them from clock nets and then stopped on a heap underflow (GRT-0183). The tree builder hung some registers on inner nets of the tree, whose wires run to the next level's buffers hundreds of microns away, and each net whose register clock pins have an edge slower than 130 ps at tt gets a ``clkbuf_8`` among those pins that drives only them. The stage then repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell held in place, removes the wires of every net on a new, resized or moved cell and of every net whose wire has an extended end point, which the router has read back as a diagonal segment, and routes those nets again, globally and in detail. ``reports/eco_drc.rpt`` lists what the router leaves, and the stage writes ``6_1_eco.odb``.
+``flow/eco.tcl`` works on the routed database. The rows between the outer macros' halos and the core edge are shorter than the tap distance, so ``tapcell`` leaves them without a tap, and the stage puts a tap in the free site nearest the middle of every row that has none. It reads the parasitics of the three corners, which the extract stage wrote with the kit's rules of their RC corners (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``). The extraction has a stage of its own because the extractor re-encodes the wires that it reads, and a router given those wires found over a million violations. The tree's non-default rules come off every net before the incremental global route, since under congestion the router dropped them from clock nets and then stopped on a heap underflow (GRT-0183). The tree builder hung some registers on inner nets of the tree, whose wires run to the next level's buffers hundreds of microns away, and each net whose register clock pins have an edge slower than 130 ps at tt gets a ``clkbuf_8`` among those pins that drives only them. The stage then repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell held in place, removes the wires of every net on a new, resized or moved cell and of every net whose wire has an extended end point, which the router has read back as a diagonal segment, and routes those nets again, globally and in detail. ``reports/6_1_eco_drc.rpt`` lists what the router leaves, and the round writes ``6_1_eco.odb``. The reroute changes the wires that the repair was judged on (setup went from +0.017 ns to -0.171 ns on the extraction of the rerouted database in E6), so the extract stage extracts ``6_1_eco.odb`` and the same script runs a second round on it, which writes ``6_2_eco.odb``.
 
-``flow/finish.tcl`` reports the antennas of that database and does not repair them. A round of ``repair_antennas`` on the routed wires, followed by a detailed route that starts again from the first pass over the whole design, stopped on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires ended with violations that the router's passes no longer touched; the round is left out until the cause is found. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
+``flow/finish.tcl`` reports the antennas of the second round's database and does not repair them. A round of ``repair_antennas`` on the routed wires, followed by a detailed route that starts again from the first pass over the whole design, stopped on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires ended with violations that the router's passes no longer touched; the round is left out until the cause is found. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
 
 Stream out
 ~~~~~~~~~~

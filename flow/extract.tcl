@@ -5,7 +5,7 @@ set reports $::env(LAG_REPORTS)
 # Extraction re-encodes the wires that it reads, and not always to the same
 # shapes, so a routed database is extracted in a session of its own and
 # never written back. The stage serves the detailed route (5_5, for the
-# ECO's repair) and the final database (6_3, for the stage's own timing
+# ECO's repair) and the final database (6_4, for the stage's own timing
 # report and the hand-off views). LAG_EXTRACT names the database and the
 # SPEF prefix and the timing report, if any; LAG_EXTRACT_RC pairs each
 # library corner with its RC rule (corner:rc).
