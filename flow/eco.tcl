@@ -130,7 +130,25 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set clock_pin_buffers 0
+set clock_pin_resized 0
+set strong_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 dict for {name pins} $slow_pins {
+  # A net that a buffer of this step already drives (an earlier round's)
+  # gets that buffer's strongest size instead of a second one: in E6 a
+  # clkbuf_8 among ten spread registers of a tone-map row still gave
+  # 227.65 ps at tt (T4).
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver ne "" && [string match clkpin_buf_* [$driver getName]]} {
+    if {[[$driver getMaster] getName] ne [$strong_buffer getName]} {
+      $driver swapMaster $strong_buffer
+      puts "eco: clock pin buffer [$driver getName] on $name resized for [llength $pins] pins"
+      incr clock_pin_resized
+    }
+    continue
+  }
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -141,12 +159,14 @@ dict for {name pins} $slow_pins {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
   set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [dict get $slow_nets $name] -load_pins $pins \
+  # A few registers take a clkbuf_8, more the strongest size.
+  set cell [expr {[llength $pins] > 4 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+  insert_buffer -buffer_cell $cell -net [dict get $slow_nets $name] -load_pins $pins \
     -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
-  puts "eco: clock pin buffer $clock_pin_buffers on $name for [llength $pins] pins"
+  puts "eco: clock pin buffer $clock_pin_buffers ($cell) on $name for [llength $pins] pins"
   incr clock_pin_buffers
 }
-puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock_pin_bar ns at tt, $clock_pin_buffers buffers"
+puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock_pin_bar ns at tt, $clock_pin_buffers buffers inserted, $clock_pin_resized resized"
 
 repair_design
 repair_timing -setup
