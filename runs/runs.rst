@@ -805,7 +805,7 @@ The stage writes its database only after the antenna round, so E5 left none. Two
 
 The ten-pass limit of 0874579 answered a symptom, since the 36 violations that did not clear sat on the overlaps, and E5 cleared its first route in six passes without it being reached. From 5b221ab the stage lets the router run to its own end again, so that the antenna route, which starts from the first pass and needed thirteen passes in R4, is not cut short.
 
-E6 is the make flow of d5d08c8 on R4, in which the ECO is two stages. The ECO stage (``flow/eco.tcl``) repairs and reroutes and writes ``6_1_eco.odb``, and the finish stage (``flow/finish.tcl``) repairs the antennas, fills and writes the final database, so that a fault in the antenna round leaves the repaired routes to start from. The extract stage now writes all three RC corners, and the ECO stage reads the typical one for the clock pins' slew. Before repair the extraction read setup -1.787 ns (TNS -73.73 ns) and hold +0.007 ns, in line with T3, where hold passed at every corner; the hold figure of -0.177 ns recorded for E2 to E5 came from E2's in-session extraction and was not read again in E3 to E5.
+E6 is the make flow of d5d08c8 on R4, with the finish stage of 208073f in the end, in which the ECO is two stages. The ECO stage (``flow/eco.tcl``) repairs and reroutes and writes ``6_1_eco.odb``, and the finish stage (``flow/finish.tcl``) repairs the antennas, fills and writes the final database, so that a fault in the antenna round leaves the repaired routes to start from. The extract stage now writes all three RC corners, and the ECO stage reads the typical one for the clock pins' slew. Before repair the extraction read setup -1.787 ns (TNS -73.73 ns) and hold +0.007 ns, in line with T3, where hold passed at every corner; the hold figure of -0.177 ns recorded for E2 to E5 came from E2's in-session extraction and was not read again in E3 to E5.
 
 * The tree's non-default rules came off its 630 nets before the incremental global route (the GRT-0183 of E5).
 * 68 register clock pins had an edge slower than 130 ps at tt, on 25 nets. 20 of those nets are inner nets of the tree (``clknet_6_*_0_clk_regs``) with one to three registers hung on them, and the others are leaves behind the tone map's duration gates and a lane's row and serial clocks. Each net got a ``clkbuf_8`` among its slow pins.
@@ -846,6 +846,15 @@ The failures:
 * Mode shift: recovery and removal at the reset synchronizers and setup into ``u_regs/u_core_ready_sync`` from ``rst_n``, by up to 8.04 ns at ss. With the synchronizers bypassed, the reset was timed like data at 10 ns into every flop. The tester holds both resets inactive while the chains shift, and from 9fe2108 mode shift says so by case analysis. A rerun of the slack group on the same database with that SDC left only the setup miss of mode func.
 * Exceptions: the crossing exceptions of mode shift matched no path, since every flop takes its scan input in that mode, and five had no reason of their own. They are removed.
 * SDC: the scan inputs had no budget in mode func, which the specification gives only for mode shift. The sign-off configuration now gives them the shift budget in mode func too.
+
+T4 ran the groups antenna, placement, electrical, slack, exceptions, clocks, sdc and routing (``signoff run --only``, six threads, 15 minutes) on E6's final database, made by the make flow of 208073f with the ECO's one round: the first routed database that the flow repaired. The extract stage's own report of that database read setup -0.171 ns (TNS -0.411 ns) and hold -0.011 ns, where repair had reached +0.017 ns and +0.010 ns before the reroute.
+
+* Passed: placement (with the 25 clock-pin buffers and the repair's cells), routing, sdc and exceptions. The last two failed only because their pending rows had nothing left under them.
+* Setup in mode func at ss: -0.173 ns, 6 of 23,579 endpoints, from ``u_rx_lane1/header_seq_reg[0]`` to ``u_rx_window/slot_busy_reg[62]``, within 2 ps of the flow's own figure.
+* Hold in mode shift: -2.671 ns at ss, -1.509 at tt and -1.013 at ff, on about 1,160 endpoints, all from ``u_regs/tm_wdata_reg`` (pclk) to the tone map's registers (clk). The launch clock arrived at 1.32 ns and the capture clock at 5.45 ns. The paths end on D inputs, which the scan enable deselects in that mode, but the library's hold check on D has no condition on the scan enable. Mode shift had lost its crossing exceptions in 9fe2108. From c928a28 it declares that no captured path runs between clk and pclk while the chains shift, since every chain lies within one domain. Hold in mode func passed at every corner.
+* Electrical: 188 slew and 23 capacitance pins over at ss in each mode, the worst ``u_tx_sched/load_slew7224/X`` at 4.29 ns and 236 fF, a buffer of the ECO's design repair.
+* Clock-pin slew at tt: 38 of 11,328 pins over 150 ps, the worst 227.65 ps at ``u_tonemap/g_row[15].duration_store_reg[23]/CLK``, one of ten registers behind a ``clkbuf_8`` of the clock-pin step. The step now gives more than four registers a ``clkbuf_16`` and resizes its own earlier buffers.
+* Antennas: 1,211 nets, as the flow counted.
 
 Sign-off trials before routing
 ------------------------------
