@@ -22,15 +22,20 @@ set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # crossings
 # The chains are stitched within each clock domain, so while they shift no
-# captured path runs from pclk to clk. The crossings' own paths end on D
-# inputs, which the scan enable, held at 1, deselects in every flop, but the
-# library's hold check on D has no condition on it. The two trees' insertion
-# delays differ by about 4 ns, so those checks failed hold by up to 2.67 ns
-# at ss in T4.
-set_false_path -from [get_clocks pclk] -to [get_clocks clk]
-# For the same reason no captured path runs from clk to pclk while the
-# chains shift.
-set_false_path -from [get_clocks clk] -to [get_clocks pclk]
+# captured path crosses between clk and pclk. The crossings' own paths end
+# on D inputs, which the scan enable, held at 1, deselects in every flop,
+# but the library's hold check on D has no condition on it, and the two
+# trees' insertion delays differ by about 4 ns: those checks failed hold by
+# up to 2.67 ns at ss in T4. Each crossing is bounded as in mode func, by
+# one core clock period without the trees' latency, and its hold check is
+# false.
+set_max_delay 12.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No captured path runs from pclk to clk while the chains shift (above).
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The same bound from clk to pclk.
+set_max_delay 12.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No captured path runs from clk to pclk while the chains shift (above).
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
