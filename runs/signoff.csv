@@ -1,0 +1,27 @@
+name,figure,value
+lag,bench_ack_errors,3
+lag,bench_block_cycles,30.81
+lag,bench_cycles,14203
+lag,bench_lane0_share_percent,49
+lag,bench_lane1_share_percent,25
+lag,bench_lane2_longest_gap,263
+lag,bench_lane2_share_percent,13
+lag,bench_lane3_share_percent,12
+lag,bench_m_axis_burst_words,820
+lag,bench_m_axis_words_per_cycle,0.85
+lag,bench_steady_end_ns,111245
+lag,bench_steady_start_ns,32397
+lag,bench_tx_copies_per_block,1.093
+lag,cell_area_um2,775888
+lag,core_area_um2,6.23942e+06
+lag,die_area_um2,6.34771e+06
+lag,excepted_endpoints,3664
+lag,exceptions,19
+lag,hold_slack_ns,0.004838
+lag,max_delays_ns,12.8
+lag,period_ns,12.8
+lag,power_mw,144.419
+lag,setup_slack_ns,-0.085938
+lag,synth_cells,67876
+lag,timed_endpoints,50285
+lag,wire_length_um,6.73994e+06

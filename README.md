@@ -2,46 +2,46 @@
 
 `lag` is the link aggregator of a broadband power-line modem. It sits between the MAC and four PHY lanes (two bands by two spatial streams), cuts frames into numbered 128-byte blocks with a CRC-32, keeps them in a retransmit buffer, stripes them over the lanes in proportion to each lane's capacity in the current tone-map interval, resends what the peer does not acknowledge, and puts received blocks back in order for the MAC. It is built for sky130hd at 78.125 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, four for transmit payloads and four for receive payloads.
 
-![Routed layout by unit](runs/place_units.png)
+![Routed layout](runs/routed.png)
 
-The picture is run R4 after detailed routing (commit 9829297), with its cells coloured by unit: transmit lanes blue, receive lanes red, transmit window green, receive window orange, bank arbiters purple, ingress, release and scheduler cyan, registers and tone map pink, SRAMs grey.
+The picture is metal 1 to 5 of the final GDS of run E8 (make flow of commit 9b385bd), drawn by `make routed-picture`: met1 blue, met2 pink, met3 green, met4 orange, met5 violet. The SRAMs' own metal shows inside their outlines. The layout by unit after placement is `runs/place_units.png`.
 
 ## Targets and results
 
-The figures come from the runs named, recorded in `runs/runs.rst`, and the RTL of every run is that of commit 469ff8d. Nothing is signed off. The one whole sign-off run, T3, judged R4's routed database (commit 9829297) with taps and fill added but before any timing repair. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+The figures come from the runs named, recorded in `runs/runs.rst`, and the RTL of every run is that of commit 469ff8d. Nothing is signed off. The whole sign-off run T5 judged the database that `make signoff` built and streamed at commit 9b385bd (E8: the ECO's two rounds on R4), with its verdict SIGNOFF FAIL; its figures are in `runs/signoff.csv`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -1.788 ns in mode func before repair (sign-off extraction); the ECO stage's repair reached +0.006 ns on its own extraction of the same routes, not yet signed off | T3; E3 at dd5fac3 |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met at every corner in both modes before repair | T3 |
-| Port registers' clock | within 500 ps of the mean arrival | met | T3 |
-| Clock-pin slew | 150 ps at tt | 248.9 ps, 41 of 11,328 pins over | T3 |
-| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | sign-off function run at c12f8dc |
-| Receive to acknowledgment | at most 5 cycles | worst 5 cycles, in every bench run | bench at 84b5d17 |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -0.086 ns in mode func, 1 of 23,579 endpoints (`u_rx_lane1/header_seq_reg[0]` to `u_rx_window/slot_busy_reg[62]`); mode shift met | T5 |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met at every corner in both modes | T5 |
+| Port registers' clock | within 500 ps of the mean arrival | met | T5 |
+| Clock-pin slew | 150 ps at tt | met | T5 |
+| Slew and capacitance | the library's limits | 115 slew and 11 capacitance pins over at ss, the worst 4.58 ns behind `wire7348` (250.8 fF against 81.49 fF) | T5 |
+| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | T5 bench group |
+| Receive to acknowledgment | at most 5 cycles | worst 5 cycles, in every bench run | T5 bench logs, `make ack-latency` |
 | Size | about 36,000 cells | 67,884 cells at `LANE_FIFO_DEPTH` 16 | P7 synthesis |
 | Starting utilization | 45%, 3:2 outline | 44.98%, core 3058.54 um by 2040.00 um | P7 floorplan |
-| Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the placed database | CI at c12f8dc |
-| Layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4 with no violation (sign-off routing check), grid on met4 and met5 | R4, T3 |
-| IR drop | 3% per rail, each SRAM at 6 mW | 0.37% on VPWR and 0.34% on VGND at 144 mW | T3 |
-| Antennas | none | 1,237 nets over the ratio before repair | T3 |
-| DRC, LVS | clean | both clean (DRC with the SRAMs as black boxes, density not checked) | T3 |
+| Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database | `make signoff` at 9b385bd |
+| Layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4 with no violation (sign-off routing check), grid on met4 and met5 | E8, T5 |
+| IR drop | 3% per rail, each SRAM at 6 mW | worst rail 0.37% (6.59 mV) at 144.4 mW | T5 |
+| Antennas | none | 1,211 nets over the ratio; the ECO's repair round is left out | T5 |
+| DRC, LVS | clean | both clean (DRC with the SRAMs as black boxes, density not checked) | T5 |
 
 RTL freeze: the RTL is frozen at commit 469ff8d, the last commit that changed `rtl/`, with the figures above. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing, four model findings among the tests), mutants (30 of 30 and 16 of 20 caught) and coverage (98.4% of lines, 98.3% of branches) in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, and the stages scan, clock tree (with its balance step), global route, detailed route and extraction. The own checks run with a self-test each on a bad input: floorplan and pin edges, the four-state check after reset, the scan shift through all sixteen chains, and the acknowledgment latency over the bench logs. `make signoff` rebuilds every stage to GDS, runs every sign-off group and then the own checks and the count of the cells that the late kit bans.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing, four model findings among the tests), mutants (30 of 30 and 16 of 20 caught) and coverage (98.4% of lines, 98.3% of branches) in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, and the make flow from synthesis to GDS: scan, clock tree (with its balance step), global route, detailed route, extraction, the ECO in two rounds (taps in short rows, buffers for slow register clock pins, repair on extracted parasitics, reroute), fill and stream-out. `make signoff` at 9b385bd ran every sign-off group on that GDS (T5) and then the own checks, each with a self-test on a bad input: scan shift through all sixteen chains, the four-state check after reset, floorplan and pin edges, the acknowledgment latency over the bench logs, and the count of the cells that the late kit bans. `make handoff` wrote the abstract LEF, a Liberty model for each corner (each in a session of its own), the netlist without fill, taps and endcaps, SPEF for each RC corner, the SDC and the GDS.
 
-The first whole sign-off run (T3) passed structure, equivalence, the comparison with the RTL, crossings, the gate-level bench, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners and parasitics on a routed layout.
+T5 passed: lock, design, size, structure, equivalence, bench, coverage, crossings, placement, grid, parasitics, corners, power, macros, the gate-level bench, the comparison with the RTL, IR drop, exceptions, sdc, routing, mutants and LVS, DRC and goals.
 
 Open:
-- Nothing is signed off. T3 judged a database made by a scratch copy of the ECO stage that only adds taps and fill, so its setup miss (-1.788 ns), slew and capacitance, and 1,237 antenna nets are those of the routes before repair. Each stands in `signoff/pending`.
-- The ECO stage (`flow/eco.tcl`) repairs on parasitics that the extract stage writes from the routed database, in a session of its own, because extraction re-encodes the wires that it reads and a router given them found over a million violations (E2). On R4 its repair reached +0.006 ns of setup and -0.009 ns of hold on its own extraction (E3). E4 ran it through the antenna round (4,129 diodes, a whole reroute, 94 violations and 144 antenna nets after ten passes) and stopped at the placement check on 121 overlaps: cells that repair had resized were held in place during legalization. The stage now holds only unchanged cells, and with that E5's reroute after repair cleared every violation in six passes. E5's antenna round then stopped in the global router (GRT-0183, heap underflow on a signal net), and the stage writes its database only after that round, so no repaired database, GDS from make or sign-off of one exists yet.
-- Global routing ends with 65 overflows (G11): along the south banks' pin edge and at the mouth of the centre channel on the south edge. Antenna repair at global route waits for none, since with overflow each round reroutes thousands of nets (G12).
-- Mode shift now holds both resets inactive, its crossing exceptions are gone, and the scan inputs have a budget in mode func. These answer T3's findings and have not been rerun in a whole run.
-- Clock-pin slew at tt misses at 41 pins of `u_rx_arb3`'s read capture registers (248.9 ps against 150 ps).
-- The hand-off views have a make target (`make handoff`: abstract LEF, a Liberty timing model for each corner written in a session of its own, netlist without fill, taps and endcaps, SPEF for each RC corner, SDC and GDS). Its script ran on T3's database by hand and wrote every view. The make target itself has not run, and no view of a repaired database exists yet.
-- The late kit bans 11,105 cells of R4's routed database (124 `o2111ai`, 3 `a2111oi`, no `mux4`, 10,978 drive-1 scan flops), counted by `scripts/count_banned.tcl`.
+- Nothing is signed off. T5's misses stand in `signoff/pending` with their figures: setup (-0.086 ns), slew and capacitance (115 and 11 pins), antennas (1,211 nets). T5's verdict was SIGNOFF FAIL, because it also failed the constrained check (mode shift, below) and found nothing under the pending rows clocks and record, which are removed: the clock-pin slew, 38 pins over in T4, passed after the ECO's stronger clock-pin buffers.
+- Setup: each ECO round's reroute undoes part of its repair: the first round reached +0.017 ns and its routes read -0.171 ns, the second reached +0.049 ns and its routes read -0.083 ns (E8). A setup margin in repair, with slew and capacitance margins for the nets that repair makes, ran only as a scratch experiment (E9); the flow has none yet.
+- Antennas: a repair round on the routed wires stopped in its reroute on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires left 11,158 violations that the router no longer touched (E6). The round is left out. Repair at global route with congestion allowed left 230 antenna nets after detailed route, against 1,237, but cost 0.7 ns of setup that the ECO did not win back (G13, R5, E7).
+- Mode shift: T5 found its crossings unbounded (constrained check), since c928a28 had declared them false to answer T4's hold misses on D inputs that the scan enable deselects. From 2609d75 the crossings are bounded as in mode func and only their hold checks are false; the early run and a rerun of the constrained, slack, exceptions and sdc groups on T5's database (T6) judged that SDC: constrained, exceptions and sdc passed, and slack was as in T5.
+- Global routing ends with 65 overflows (G11), along the south banks' pin edge and at the mouth of the centre channel on the south edge.
+- The late kit bans @BANNED@ cells of the final database, counted by `scripts/count_banned.tcl`.
 - The cell count is 67,884 against the planned 36,000, with the lane FIFO depth at the low end of its range (`runs/synthesis_size.rst`).
 - Mutants that survive the bench: a transmit lane's held request (98) and output slot enable (103), the register read capture instant (102) and the reset of the scheduler's send pointer (107). None changes a behaviour that the interface chapter states.
 - The protocol models (`make model`, outside CI) pass: the message model explored 3,078,655 states in 127 s and the pipeline model 360,648 in 181 s (`doc/protocol_models.rst`). Their four findings are bench tests, which pass on the RTL.
@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design, bench, mutants and coverage, the flow through global placement with its checks, the floorplan and four-state checks with their self-tests on bad inputs, and the sign-off command's early run on the placed database. `make eco` runs the flow through detailed routing, extraction and the ECO stage, `make gds` streams the GDS, `make handoff` writes the hand-off views, and `make signoff` does all of that from a clean checkout and then runs the whole sign-off and the own checks, which takes hours. `make picture` draws the layout by unit, and `make model` runs the protocol models (Debian package rumur).
+It runs the sign-off command on the lock, design, bench, mutants and coverage, the flow through global placement with its checks, the floorplan and four-state checks with their self-tests on bad inputs, and the sign-off command's early run on the placed database. `make eco` runs the flow through detailed routing, extraction and the ECO's two rounds, `make finish` adds fill, `make gds` streams the GDS, `make final-extract` extracts the final database and reports its timing, `make routed-picture` draws the GDS, `make handoff` writes the hand-off views, and `make signoff` does all of that from a clean checkout and then runs the whole sign-off and the own checks, which takes hours. `make picture` draws the layout by unit, and `make model` runs the protocol models (Debian package rumur).
 
 ## Documents
 
