@@ -88,23 +88,8 @@ $(FLOW_BUILD)/5_3_groute.digest: $(FLOW_BUILD)/5_2_cts.odb $(SRAM_ANTENNA_LEF) F
 $(FLOW_BUILD)/5_4_droute.digest: $(FLOW_BUILD)/5_3_groute.odb FORCE
 	$(call digest,$(FLOW_BUILD)/5_3_groute.odb flow/droute.tcl $(FLOW_SETTINGS))
 
-$(FLOW_BUILD)/5_5_extract.digest: $(FLOW_BUILD)/5_4_droute.odb FORCE
-	$(call digest,$(FLOW_BUILD)/5_4_droute.odb flow/extract.tcl $(FLOW_SETTINGS),$(RC_CORNERS))
-
-$(FLOW_BUILD)/6_1_eco.digest: $(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef FORCE
-	$(call digest,$(FLOW_BUILD)/5_4_droute.odb $(FLOW_BUILD)/5_5_extract_max.spef $(FLOW_BUILD)/5_5_extract_nom.spef $(FLOW_BUILD)/5_5_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
-
-$(FLOW_BUILD)/6_2_extract.digest: $(FLOW_BUILD)/6_1_eco.odb FORCE
-	$(call digest,$(FLOW_BUILD)/6_1_eco.odb flow/extract.tcl $(FLOW_SETTINGS),$(RC_CORNERS))
-
-$(FLOW_BUILD)/6_2_eco.digest: $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_2_extract_max.spef FORCE
-	$(call digest,$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_2_extract_max.spef $(FLOW_BUILD)/6_2_extract_nom.spef $(FLOW_BUILD)/6_2_extract_min.spef flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
-
 $(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_2_eco.odb FORCE
 	$(call digest,$(FLOW_BUILD)/6_2_eco.odb flow/finish.tcl $(FLOW_SETTINGS))
-
-$(FLOW_BUILD)/6_4_extract.digest: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call digest,$(FLOW_BUILD)/6_final.odb flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC),$(RC_CORNERS))
 
 $(FLOW_BUILD)/6_final.gds.digest: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call digest,$(FLOW_BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
@@ -157,32 +142,42 @@ $(FLOW_BUILD)/5_4_droute.odb: $(FLOW_BUILD)/5_4_droute.digest
 	$(OPENROAD) flow/droute.tcl > $(FLOW_LOGS)/5_4_droute.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_droute.log; exit 1; }
 	@grep -c "violation type" $(FLOW_REPORTS)/droute_drc.rpt || true
 
-$(FLOW_BUILD)/5_5_extract_max.spef: $(FLOW_BUILD)/5_5_extract.digest
-	LAG_EXTRACT="5_4_droute 5_5_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
-	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_extract.log; exit 1; }
+# extraction and the ECO's rounds
+# extract: stage, database, SPEF prefix, timing report (or {}), further
+# digest inputs. A report also goes to the terminal.
+define extract
+$$(FLOW_BUILD)/$(1).digest: $$(FLOW_BUILD)/$(2).odb FORCE
+	$$(call digest,$$(FLOW_BUILD)/$(2).odb flow/extract.tcl $$(FLOW_SETTINGS) $(5),$$(RC_CORNERS))
 
-$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/6_1_eco.digest
-	LAG_ECO="5_4_droute 5_5_extract 6_1_eco" \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_1_eco.log; exit 1; }
-	@cat $(FLOW_REPORTS)/6_1_eco_before_timing.txt $(FLOW_REPORTS)/6_1_eco_repair_timing.txt
+$$(FLOW_BUILD)/$(3)_max.spef: $$(FLOW_BUILD)/$(1).digest
+	LAG_EXTRACT="$(2) $(3) $(4)" LAG_EXTRACT_RC="$$(RC_CORNERS)" \
+	  $$(OPENROAD) flow/extract.tcl > $$(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $$(FLOW_LOGS)/$(1).log; exit 1; }
+	$(if $(filter-out {},$(4)),@cat $$(FLOW_REPORTS)/$(4)_timing.txt)
+endef
 
-$(FLOW_BUILD)/6_2_extract_max.spef: $(FLOW_BUILD)/6_2_extract.digest
-	LAG_EXTRACT="6_1_eco 6_2_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
-	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_2_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_extract.log; exit 1; }
+# eco_round: stage, routed database, SPEF prefix of its extraction
+define eco_round
+$$(FLOW_BUILD)/$(1).digest: $$(FLOW_BUILD)/$(2).odb $$(FLOW_BUILD)/$(3)_max.spef FORCE
+	$$(call digest,$$(FLOW_BUILD)/$(2).odb $(foreach rc,max nom min,$$(FLOW_BUILD)/$(3)_$(rc).spef) flow/eco.tcl $$(FLOW_SETTINGS) $$(FLOW_SDC))
 
-$(FLOW_BUILD)/6_2_eco.odb: $(FLOW_BUILD)/6_2_eco.digest
-	LAG_ECO="6_1_eco 6_2_extract 6_2_eco" \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/6_2_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_2_eco.log; exit 1; }
-	@cat $(FLOW_REPORTS)/6_2_eco_before_timing.txt $(FLOW_REPORTS)/6_2_eco_repair_timing.txt
+$$(FLOW_BUILD)/$(1).odb: $$(FLOW_BUILD)/$(1).digest
+	LAG_ECO="$(2) $(3) $(1)" \
+	  $$(OPENROAD) flow/eco.tcl > $$(FLOW_LOGS)/$(1).log 2>&1 || { tail -20 $$(FLOW_LOGS)/$(1).log; exit 1; }
+	@cat $$(FLOW_REPORTS)/$(1)_before_timing.txt $$(FLOW_REPORTS)/$(1)_repair_timing.txt
+endef
+
+# The first round repairs the detailed route, the second the first round's
+# routes on their own extraction.
+$(eval $(call extract,5_5_extract,5_4_droute,5_5_extract,{}))
+$(eval $(call eco_round,6_1_eco,5_4_droute,5_5_extract))
+$(eval $(call extract,6_2_extract,6_1_eco,6_2_extract,{}))
+$(eval $(call eco_round,6_2_eco,6_1_eco,6_2_extract))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
 	$(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_3_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish.log; exit 1; }
 	@grep -h "ANT-0002" $(FLOW_LOGS)/6_3_finish.log
 
-$(FLOW_BUILD)/6_final_max.spef: $(FLOW_BUILD)/6_4_extract.digest
-	LAG_EXTRACT="6_final 6_final final" LAG_EXTRACT_RC="$(RC_CORNERS)" \
-	  $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/6_4_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_4_extract.log; exit 1; }
-	@cat $(FLOW_REPORTS)/final_timing.txt
+$(eval $(call extract,6_4_extract,6_final,6_final,final,$(FLOW_SDC)))
 
 # gds
 GDS_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
