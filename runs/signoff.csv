@@ -15,13 +15,13 @@ lag,bench_tx_copies_per_block,1.093
 lag,cell_area_um2,775888
 lag,core_area_um2,6.23942e+06
 lag,die_area_um2,6.34771e+06
-lag,excepted_endpoints,3664
-lag,exceptions,19
+lag,excepted_endpoints,4880
+lag,exceptions,21
 lag,hold_slack_ns,0.004838
 lag,max_delays_ns,12.8
 lag,period_ns,12.8
 lag,power_mw,144.419
 lag,setup_slack_ns,-0.085938
 lag,synth_cells,67876
-lag,timed_endpoints,50285
+lag,timed_endpoints,51183
 lag,wire_length_um,6.73994e+06

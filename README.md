@@ -8,26 +8,26 @@ The picture is metal 1 to 5 of the final GDS of run E8 (make flow of commit 9b38
 
 ## Targets and results
 
-The figures come from the runs named, recorded in `runs/runs.rst`, and the RTL of every run is that of commit 469ff8d. Nothing is signed off. The whole sign-off run T5 judged the database that `make signoff` built and streamed at commit 9b385bd (E8: the ECO's two rounds on R4), with its verdict SIGNOFF FAIL; its figures are in `runs/signoff.csv`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+The figures come from the runs named, recorded in `runs/runs.rst`, and the RTL of every run is that of commit 469ff8d. Nothing is signed off. T7 is `make signoff` from a clean checkout of commit d4fcf6a: it rebuilt every stage to GDS, ran the whole sign-off in both modes at every corner and then the own checks, in 2 hours 57 minutes. Its verdict was SIGNOFF OPEN, with antenna, slack and electrical on the pending list, and its figures are in `runs/signoff.csv`. They equal those of T5, the earlier run of `make signoff` on E8's database at 9b385bd, since the flow repeats exactly at eight threads. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -0.086 ns in mode func, 1 of 23,579 endpoints (`u_rx_lane1/header_seq_reg[0]` to `u_rx_window/slot_busy_reg[62]`); mode shift met | T5 |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met at every corner in both modes | T5 |
-| Port registers' clock | within 500 ps of the mean arrival | met | T5 |
-| Clock-pin slew | 150 ps at tt | met | T5 |
-| Slew and capacitance | the library's limits | 115 slew and 11 capacitance pins over at ss, the worst 4.58 ns behind `wire7348` (250.8 fF against 81.49 fF) | T5 |
-| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | T5 bench group |
-| Receive to acknowledgment | at most 5 cycles | worst 5 cycles, in every bench run | T5 bench logs, `make ack-latency` |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -0.086 ns in mode func, 1 of 23,579 endpoints (`u_rx_lane1/header_seq_reg[0]` to `u_rx_window/slot_busy_reg[62]`); mode shift met | T7 |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met at every corner in both modes | T7 |
+| Port registers' clock | within 500 ps of the mean arrival | met | T7 |
+| Clock-pin slew | 150 ps at tt | met | T7 |
+| Slew and capacitance | the library's limits | 115 slew and 11 capacitance pins over at ss, the worst 4.58 ns behind `wire7348` (250.8 fF against 81.49 fF) | T7 |
+| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | T7 bench group |
+| Receive to acknowledgment | at most 5 cycles | worst 5 cycles, in every bench run | T7 bench logs, `make ack-latency` |
 | Size | about 36,000 cells | 67,884 cells at `LANE_FIFO_DEPTH` 16 | P7 synthesis |
 | Starting utilization | 45%, 3:2 outline | 44.98%, core 3058.54 um by 2040.00 um | P7 floorplan |
-| Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database | `make signoff` at 9b385bd |
-| Layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4 with no violation (sign-off routing check), grid on met4 and met5 | E8, T5 |
-| IR drop | 3% per rail, each SRAM at 6 mW | worst rail 0.37% (6.59 mV) at 144.4 mW | T5 |
-| Antennas | none | 1,211 nets over the ratio; the ECO's repair round is left out | T5 |
-| DRC, LVS | clean | both clean (DRC with the SRAMs as black boxes, density not checked) | T5 |
+| Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database | T7 |
+| Layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4 with no violation (sign-off routing check), grid on met4 and met5 | T7 |
+| IR drop | 3% per rail, each SRAM at 6 mW | worst rail 0.37% (6.59 mV) at 144.4 mW | T7 |
+| Antennas | none | 1,211 nets over the ratio; the ECO's repair round is left out | T7 |
+| DRC, LVS | clean | both clean (DRC with the SRAMs as black boxes, density not checked) | T7 |
 
-RTL freeze: the RTL is frozen at commit 469ff8d, the last commit that changed `rtl/`, with the figures above. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+RTL freeze: the RTL is frozen at commit 469ff8d, the last commit that changed `rtl/`, with the figures above from T7. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Status
 
