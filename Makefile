@@ -23,6 +23,10 @@ early: ci-flow $(SRAM_ANTENNA_LEF)
 
 # four-state check after reset
 XCHECK_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+# The bad case ties the synchronizer's reset input, a port that only the
+# hierarchical netlist keeps. A flat netlist takes the case that ties the
+# synchronizer's cell pins instead.
+XCHECK_BAD_CASE ?= tests/cases/xcheck_core_reset_open.sed
 
 xcheck: $(XCHECK_NETLIST)
 	bash scripts/xcheck.sh $(XCHECK_NETLIST) build/xcheck
@@ -30,7 +34,7 @@ xcheck: $(XCHECK_NETLIST)
 # The check must fail on a netlist whose core reset never reaches the logic.
 xcheck-selftest: $(XCHECK_NETLIST)
 	@mkdir -p build/xcheck_bad
-	sed -f tests/cases/xcheck_core_reset_open.sed $(XCHECK_NETLIST) > build/xcheck_bad/netlist.v
+	sed -f $(XCHECK_BAD_CASE) $(XCHECK_NETLIST) > build/xcheck_bad/netlist.v
 	@if cmp -s $(XCHECK_NETLIST) build/xcheck_bad/netlist.v; then echo "the bad case changed nothing"; exit 1; fi
 	@if bash scripts/xcheck.sh build/xcheck_bad/netlist.v build/xcheck_bad > build/xcheck_bad/result.log 2>&1; then \
 	  echo "xcheck passed a netlist with the core reset open"; exit 1; \
@@ -89,7 +93,8 @@ final-scan:
 	$(MAKE) -k scan-shift scan-shift-selftest SCAN_DB=$(FINAL_DB) SCAN_WORK=$(FINAL_WORK)
 
 final-xcheck:
-	$(MAKE) -k xcheck xcheck-selftest XCHECK_NETLIST=$(FINAL_WORK)/netlist.v SCAN_DB=$(FINAL_DB) SCAN_WORK=$(FINAL_WORK)
+	$(MAKE) -k xcheck xcheck-selftest XCHECK_NETLIST=$(FINAL_WORK)/netlist.v XCHECK_BAD_CASE=tests/cases/xcheck_core_reset_open_flat.sed \
+	  SCAN_DB=$(FINAL_DB) SCAN_WORK=$(FINAL_WORK)
 
 final-floorplan:
 	$(MAKE) -k check-floorplan check-floorplan-selftest FLOORPLAN_CHECK_DB=$(FINAL_DB)

@@ -37,7 +37,7 @@ T5 passed: lock, design, size, structure, equivalence, bench, coverage, crossing
 
 Open:
 - Nothing is signed off. T5's misses stand in `signoff/pending` with their figures: setup (-0.086 ns), slew and capacitance (115 and 11 pins), antennas (1,211 nets). T5's verdict was SIGNOFF FAIL, because it also failed the constrained check (mode shift, below) and found nothing under the pending rows clocks and record, which are removed: the clock-pin slew, 38 pins over in T4, passed after the ECO's stronger clock-pin buffers.
-- Own checks on the final netlist (`make signoff` at 9b385bd): the scan shift simulation got 30 to 44 of 811 bits wrong on chains 7, 8, 9, 10, 12 and 14, and passed on the other ten; its self-test rejected a cut chain as it must. The cause is not found: the simulation has no cell delays and 69 registers sit behind the ECO's clock-pin buffers, but chain 8 has none of them. Sign-off hold in mode shift passed at every corner (T5). The four-state check's bad case names a port of the hierarchical netlist and changes nothing in the flat final netlist, so that check was not seen to fail there. Both stand in `signoff/pending`.
+- Own checks on the final netlist: T7 ran the scan shift and the four-state self-test of d4fcf6a, which missed as in T5. The scan shift failed six chains through a race of its zero-delay simulation (a flop clocked two buffer levels later than its predecessor took the new value), and the four-state bad case changed nothing in the flat netlist. From the commit of this record the scan simulation delays flops and latches by 1 ns with an ideal clock, and the four-state check has a bad case for flat netlists; rerun on T7's final database, both checks passed and both self-tests failed their bad inputs. A whole `make signoff` has not run them yet.
 - Setup: each ECO round's reroute undoes part of its repair: the first round reached +0.017 ns and its routes read -0.171 ns, the second reached +0.049 ns and its routes read -0.083 ns (E8). A scratch run with a 0.15 ns setup margin and 20% slew and capacitance margins in repair (E9) reached +0.159 ns before its second reroute and -5.210 ns after it, through a `clkbuf_1` that repair had put on a wire whose route came to 0.33 pF; the worst slew of T5 sits behind the same kind of cell. The flow has no margins; the next step is to keep repair from sizing wire buffers on estimates that the routes exceed.
 - Antennas: a repair round on the routed wires stopped in its reroute on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires left 11,158 violations that the router no longer touched (E6). The round is left out. Repair at global route with congestion allowed left 230 antenna nets after detailed route, against 1,237, but cost 0.7 ns of setup that the ECO did not win back (G13, R5, E7).
 - Mode shift: T5 found its crossings unbounded (constrained check), since c928a28 had declared them false to answer T4's hold misses on D inputs that the scan enable deselects. From 2609d75 the crossings are bounded as in mode func and only their hold checks are false; the early run and a rerun of the constrained, slack, exceptions and sdc groups on T5's database (T6) judged that SDC: constrained, exceptions and sdc passed, and slack was as in T5.
