@@ -310,7 +310,7 @@ The flow is the team's own Tcl, one script per stage, run by make from ``flow/fl
    * - ``eco``
      - ``flow/eco.tcl``, ``flow/extract.tcl``
      - ``6_1_eco.odb``, ``6_2_extract_*.spef``, ``6_2_eco.odb``
-     - taps in short rows, clock-pin buffers, repair on extracted parasitics, reroute; a second round on the extraction of the first round's routes
+     - taps in short rows, clock-pin buffers, repair on extracted parasitics, buffers on detoured nets, reroute, antenna repair; a second round on the extraction of the first round's routes
    * - ``finish``
      - ``flow/finish.tcl``
      - ``6_final.odb``, ``6_final.def``
@@ -395,14 +395,16 @@ The kit's SRAM LEF states no antenna gate area, so ``check_antennas`` would pass
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
-``detailed_route`` routes met1 to met4 on 8 threads, and its violations go to ``reports/droute_drc.rpt``. The stage writes ``5_4_droute.odb`` and reports the antenna violations of the routed wires in ``reports/droute_antennas.txt``. They are repaired in the ECO stage, since a repair round here made the router start again from its first pass.
+``detailed_route`` routes met1 to met4 on 8 threads, and its violations go to ``reports/droute_drc.rpt``. The stage writes ``5_4_droute.odb`` and reports the antenna violations of the routed wires in ``reports/droute_antennas.txt``. The ECO stage repairs them after its own reroute.
 
 ECO
 ~~~
 
-``flow/eco.tcl`` works on the routed database. The rows between the outer macros' halos and the core edge are shorter than the tap distance, so ``tapcell`` leaves them without a tap, and the stage puts a tap in the free site nearest the middle of every row that has none. It reads the parasitics of the three corners, which the extract stage wrote with the kit's rules of their RC corners (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``). The extraction has a stage of its own because the extractor re-encodes the wires that it reads, and a router given those wires found over a million violations. The tree's non-default rules come off every net before the incremental global route, since under congestion the router dropped them from clock nets and then stopped on a heap underflow (GRT-0183). The tree builder hung some registers on inner nets of the tree, whose wires run to the next level's buffers hundreds of microns away, and each net whose register clock pins have an edge slower than 130 ps at tt gets a ``clkbuf_8`` among those pins that drives only them. The stage then repairs slew, capacitance, setup and hold, legalizes the new and resized cells with every other cell held in place, removes the wires of every net on a new, resized or moved cell and of every net whose wire has an extended end point, which the router has read back as a diagonal segment, and routes those nets again, globally and in detail. ``reports/6_1_eco_drc.rpt`` lists what the router leaves, and the round writes ``6_1_eco.odb``. The reroute changes the wires that the repair was judged on (setup went from +0.017 ns to -0.171 ns on the extraction of the rerouted database in E6), so the extract stage extracts ``6_1_eco.odb`` and the same script runs a second round on it, which writes ``6_2_eco.odb``.
+``flow/eco.tcl`` works on the routed database. The rows between the outer macros' halos and the core edge are shorter than the tap distance, so ``tapcell`` leaves them without a tap, and the stage puts a tap in the free site nearest the middle of every row that has none. It reads the parasitics of the three corners, which the extract stage wrote with the kit's rules of their RC corners (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``). The extraction has a stage of its own because the extractor re-encodes the wires that it reads, and a router given those wires found over a million violations. The placement estimate is made before the extracted parasitics are read, only so that repair estimates the wires of the nets it changes from their Steiner trees; without it they count as no wire at all. The tree's non-default rules come off every net before the incremental global route, since under congestion the router dropped them from clock nets and then stopped on a heap underflow (GRT-0183). The tree builder hung some registers on inner nets of the tree, whose wires run to the next level's buffers hundreds of microns away, and each net whose register clock pins have an edge slower than 130 ps at tt gets a ``clkbuf_8`` among those pins that drives only them.
 
-``flow/finish.tcl`` reports the antennas of the second round's database and does not repair them. A round of ``repair_antennas`` on the routed wires, followed by a detailed route that starts again from the first pass over the whole design, stopped on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires ended with violations that the router's passes no longer touched; the round is left out until the cause is found. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
+The stage then repairs slew and capacitance with ``buf_1`` and ``clkbuf_1`` kept out, since a new net's route under congestion can run several times its estimate. Repair judges every net by an estimate, so a net whose route detoured far from its pins keeps its slew (in R4 one net joined pins 974 um apart with 3,542 um of route). Each net still over a limit on the extracted wires gets a ``buf_8``, or a ``buf_16`` for more than four loads, halfway between its driver and the centre of its loads, or beside its driver when that is an SRAM, and a net whose loads lie within 150 um gets its driver's strongest size instead. Setup and hold repair follow. The new and resized cells are legalized with every other cell held in place, and the wires of every net on a new, resized or moved cell are removed and routed again, globally and in detail. So are the wires of every net whose stored wire has an extended end point, because a router that reads such a wire back from the database has taken it for a diagonal segment (DRT-1010) or found no access point on a pin of its net (DRT-1231). In the same session ``repair_antennas`` then puts diodes on the nets over the antenna ratio and the router mends what changed, twice at most. A router started afresh on that database met DRT-1231 on the nets above, so the repair stays in the router's session. The antenna repair's legalizer does not keep the tie cells' padding, so the diodes are legalized once more with every other cell held, and the nets of any that moved lose their wires and are routed again inside an incremental global route. Left to the router alone, two such diodes stayed open (E10). ``reports/6_1_eco_drc.rpt`` lists what the router leaves, ``reports/6_1_eco_antennas.txt`` the antennas, and the round writes ``6_1_eco.odb``. The reroute changes the wires that the repair was judged on, so the extract stage extracts ``6_1_eco.odb`` and the same script runs a second round on it, which writes ``6_2_eco.odb``.
+
+``flow/finish.tcl`` reports the antennas of the second round's database. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
 
 Stream out
 ~~~~~~~~~~

@@ -14,7 +14,11 @@ set_thread_count $route_threads
 
 # parasitics
 # Repair reads the setup and hold corners, extracted from the routed
-# database in a stage of its own.
+# database in a stage of its own. The placement estimate comes first only
+# to set the source that repair uses for the nets it changes. Without it
+# their wires counted as nothing (EST-0027), and E8's second round put a
+# clkbuf_1 on a net whose route came to 250.8 fF at ss.
+estimate_parasitics -placement
 read_spef -corner $setup_corner $build/${spef}_max.spef
 read_spef -corner $hold_corner $build/${spef}_min.spef
 read_spef -corner tt_025C_1v80 $build/${spef}_nom.spef
@@ -168,8 +172,83 @@ dict for {name pins} $slow_pins {
 }
 puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock_pin_bar ns at tt, $clock_pin_buffers buffers inserted, $clock_pin_resized resized"
 
+# The weakest buffers are kept out of repair, since a new net's route
+# under congestion can run several times its estimate.
+set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
+set_dont_use $weak_buffers
 repair_design
+
+# long nets
+# Repair judges a net by its estimate, so a route that detoured far from
+# its pins keeps its slew. In R4 u_tx_ingress/net5327 joined pins 974 um
+# apart with 3,542 um of route, 1,978 um of it on met1, and gave 3.24 ns
+# at ss. Every net still over a slew or capacitance limit on the extracted
+# wires gets a buffer halfway to its loads, or near its driver when that
+# is a macro. A net whose loads are near gets its driver's strongest size.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set long_nets [dict create]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violators] {
+  set net [get_nets -of_objects [get_pins $name]]
+  set db_net [sta::sta_to_db_net $net]
+  if {![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] == 0} {
+    dict set long_nets [get_full_name $net] $net
+  }
+}
+set long_buffers 0
+set long_resized 0
+dict for {name net} $long_nets {
+  set driver [lindex [sta::net_driver_pins $net] 0]
+  set loads [sta::net_load_pins $net]
+  if {$driver eq "" || [llength $loads] == 0} continue
+  set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[string match clkpin_buf_* [$driver_inst getName]]} continue
+  lassign [sta::pin_location $driver] x0 y0
+  set xs {}
+  set ys {}
+  foreach pin $loads {
+    lassign [sta::pin_location $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) * 1e6}]
+  set macro_driver [[$driver_inst getMaster] isBlock]
+  if {$distance < 150 && !$macro_driver} {
+    set master [$driver_inst getMaster]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)[0-9]+$} [$master getName] -> family]} continue
+    set strongest $master
+    set strongest_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> drive] && $drive > $strongest_drive} {
+          set strongest $candidate
+          set strongest_drive $drive
+        }
+      }
+    }
+    if {$strongest ne $master} {
+      $driver_inst swapMaster $strongest
+      incr long_resized
+    }
+    continue
+  }
+  if {$macro_driver} {
+    set location [list [expr {$x0 * 1e6}] [expr {$y0 * 1e6}]]
+  } else {
+    set location [list [expr {($x0 + $x1) / 2 * 1e6}] [expr {($y0 + $y1) / 2 * 1e6}]]
+  }
+  set cell [expr {[llength $loads] > 4 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+    -buffer_name long_${output}_$long_buffers -net_name long_${output}_net_$long_buffers
+  incr long_buffers
+}
+puts "eco: [dict size $long_nets] nets over their limits, $long_buffers buffers inserted, $long_resized drivers resized"
+
 repair_timing -setup
+unset_dont_use $weak_buffers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -205,9 +284,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# In a session that had extracted the routes, the router read 96 stored
-# wires that end in an extended point back as diagonal segments and stopped
-# (DRT-1010, E1), so such nets are routed again too.
+# The router reads stored wires that end in an extended point wrongly.
+# In E1 it read 96 of them back as diagonal segments (DRT-1010), and in E6
+# and E10 it found no access point on reset pins of such nets (DRT-1231),
+# though its pin access gave them three. Such nets are routed again too.
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -231,6 +311,57 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
 detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+
+# antennas
+# Diodes go in on the routed wires in the router's own session, which then
+# routes only what the repair changed.
+set antenna_passes 0
+while {[check_antennas] && $antenna_passes < 2} {
+  repair_antennas $diode_cell
+  detailed_route -output_drc $reports/${output}_antenna_drc.rpt -verbose 1
+  incr antenna_passes
+}
+check_antennas -report_file $reports/${output}_antennas.txt
+
+# diodes beside tie cells
+# The antenna repair placed two diodes inside a tie cell's padding (E10),
+# so the diodes are legalized again with every other cell held. The nets of
+# those that moved lose their wires and are routed again, as above: in E10
+# the router, left to mend them itself, kept the old wires, and both
+# diodes were left open.
+set diodes [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $diode_cell} {
+    dict set diodes [$inst getName] [$inst getLocation]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved_nets {}
+dict for {name location} $diodes {
+  set diode [$block findInst $name]
+  if {[$diode getLocation] ne $location} {
+    foreach iterm [$diode getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend moved_nets [$net getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $moved_nets] of [dict size $diodes] diodes legalized again"
+global_route -end_incremental -allow_congestion
+if {[llength $moved_nets]} {
+  detailed_route -output_drc $reports/${output}_diode_drc.rpt -verbose 1
+}
 
 check_placement -verbose
 write_db $build/$output.odb

@@ -8,14 +8,8 @@ set reports $::env(LAG_REPORTS)
 set block [open_stage $build/6_2_eco.odb]
 
 # antennas
-# The antennas are only reported. A repair round on the routed wires
-# (repair_antennas, then detailed_route from its first pass) stopped in
-# E6's third pass on a reset pin for which the router found no access point
-# (DRT-1231), although its pin access step gave that pin three. Destroying
-# the wires of that net and routing again met the same fault on another
-# reset pin, and the third route ended with 11,158 violations that its
-# passes no longer touched. Until the cause is found, the round is left out
-# and the antennas stay an open item of the sign-off.
+# Each ECO round repairs the antennas in its router's session. Here they
+# are only reported.
 check_antennas -report_file $reports/finish_antennas.txt
 
 # fill

@@ -24,25 +24,33 @@ The figures come from the runs named, recorded in `runs/runs.rst`, and the RTL o
 | Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database | T7 |
 | Layers | signals met1 to met4, grid met4 and met5 | routed on met1 to met4 with no violation (sign-off routing check), grid on met4 and met5 | T7 |
 | IR drop | 3% per rail, each SRAM at 6 mW | worst rail 0.37% (6.59 mV) at 144.4 mW | T7 |
-| Antennas | none | 1,211 nets over the ratio; the ECO's repair round is left out | T7 |
+| Antennas | none | 1,211 nets over the ratio in the flow of d4fcf6a, which did not repair them; 6 after the ECO's repair (T8) | T7, T8 |
 | DRC, LVS | clean | both clean (DRC with the SRAMs as black boxes, density not checked) | T7 |
 
 RTL freeze: the RTL is frozen at commit 469ff8d, the last commit that changed `rtl/`, with the figures above from T7. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing, four model findings among the tests), mutants (30 of 30 and 16 of 20 caught) and coverage (98.4% of lines, 98.3% of branches) in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, and the make flow from synthesis to GDS: scan, clock tree (with its balance step), global route, detailed route, extraction, the ECO in two rounds (taps in short rows, buffers for slow register clock pins, repair on extracted parasitics, reroute), fill and stream-out. `make signoff` at 9b385bd ran every sign-off group on that GDS (T5) and then the own checks on the final database and netlist: floorplan and pin edges, and the acknowledgment latency over T5's bench logs (worst 5 cycles), passed and their self-tests failed their bad inputs as they must; the four-state check after reset passed; the count of the cells that the late kit bans ran. Two own checks missed (below). `make handoff` wrote, from E8's database, the abstract LEF, a Liberty model for each corner (each in a session of its own), the netlist without fill, taps and endcaps, SPEF for each RC corner, the SDC and the GDS.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model (twelve runs, all passing, four model findings among the tests), mutants (30 of 30 and 16 of 20 caught) and coverage (98.4% of lines, 98.3% of branches) in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, and the make flow from synthesis to GDS: scan, clock tree (with its balance step), global route, detailed route, extraction, the ECO in two rounds, fill and stream-out. `make signoff` from a clean checkout of d4fcf6a (T7) rebuilt all of it, ran every sign-off group in both modes at every corner and then the own checks. T7 passed lock, design, size, structure, equivalence, bench, coverage, mutants, the gate-level bench, the comparison with the RTL, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc, constrained, exceptions and goals. Its own checks of floorplan and pin edges and of the acknowledgment latency passed with their self-tests, and the count of the cells that the late kit bans ran. `make handoff` wrote, from E8's database (equal to T7's), the abstract LEF, a Liberty model for each corner (each in a session of its own), the netlist without fill, taps and endcaps, SPEF for each RC corner, the SDC and the GDS.
 
-T5 passed: lock, design, size, structure, equivalence, bench, coverage, crossings, placement, grid, parasitics, corners, power, macros, the gate-level bench, the comparison with the RTL, IR drop, exceptions, sdc, routing, mutants, LVS, DRC and goals.
+The ECO stage after T7 (E10, judged by T8): repair estimates the wires of the nets it changes instead of counting them as bare pins, keeps `buf_1` and `clkbuf_1` out, buffers the nets whose routes detoured past their limits, and repairs antennas after its reroute in the router's own session. The cause of DRT-1231, which had stopped every antenna round since E6, was a router session that read back stored wires with extended end points; those nets are rerouted first. T8 against T7:
+
+| Figure | T7 (flow of d4fcf6a) | T8 (E10) |
+|---|---|---|
+| Setup WNS at ss | -0.086 ns, 1 endpoint | -0.175 ns, 10 endpoints |
+| Hold WNS at ff | +0.005 ns | +0.0003 ns |
+| Slew and capacitance pins over at ss | 115 and 11 | 9 and 2, the worst 26 ps over |
+| Antenna nets | 1,211 | 6 |
+| Open nets | 0 | 2 (diodes, below) |
+| DRC | clean | clean with 4,468 diodes |
 
 Open:
-- Nothing is signed off. T5's misses stand in `signoff/pending` with their figures: setup (-0.086 ns), slew and capacitance (115 and 11 pins), antennas (1,211 nets). T5's verdict was SIGNOFF FAIL, because it also failed the constrained check (mode shift, below) and found nothing under the pending rows clocks and record, which are removed: the clock-pin slew, 38 pins over in T4, passed after the ECO's stronger clock-pin buffers.
-- Own checks on the final netlist: T7 ran the scan shift and the four-state self-test of d4fcf6a, which missed as in T5. The scan shift failed six chains through a race of its zero-delay simulation (a flop clocked two buffer levels later than its predecessor took the new value), and the four-state bad case changed nothing in the flat netlist. From the commit of this record the scan simulation delays flops and latches by 1 ns with an ideal clock, and the four-state check has a bad case for flat netlists; rerun on T7's final database, both checks passed and both self-tests failed their bad inputs. A whole `make signoff` has not run them yet.
-- Setup: each ECO round's reroute undoes part of its repair: the first round reached +0.017 ns and its routes read -0.171 ns, the second reached +0.049 ns and its routes read -0.083 ns (E8). A scratch run with a 0.15 ns setup margin and 20% slew and capacitance margins in repair (E9) reached +0.159 ns before its second reroute and -5.210 ns after it, through a `clkbuf_1` that repair had put on a wire whose route came to 0.33 pF; the worst slew of T5 sits behind the same kind of cell. The flow has no margins; the next step is to keep repair from sizing wire buffers on estimates that the routes exceed.
-- Antennas: a repair round on the routed wires stopped in its reroute on a reset pin for which the router found no access point (DRT-1231), and routing again after destroying that net's wires left 11,158 violations that the router no longer touched (E6). The round is left out. Repair at global route with congestion allowed left 230 antenna nets after detailed route, against 1,237, but cost 0.7 ns of setup that the ECO did not win back (G13, R5, E7).
-- Mode shift: T5 found its crossings unbounded (constrained check), since c928a28 had declared them false to answer T4's hold misses on D inputs that the scan enable deselects. From 2609d75 the crossings are bounded as in mode func and only their hold checks are false; the early run and a rerun of the constrained, slack, exceptions and sdc groups on T5's database (T6) judged that SDC: constrained, exceptions and sdc passed, and slack was as in T5.
-- Global routing ends with 65 overflows (G11), along the south banks' pin edge and at the mouth of the centre channel on the south edge.
-- The late kit bans 11,083 cells of the final database (124 `o2111ai`, 3 `a2111oi`, no `mux4`, `a2111o` or `o2111a`, 10,956 drive-1 scan flops), counted by `scripts/count_banned.tcl` in `make signoff` at 9b385bd.
+- Nothing is signed off. T8's misses stand in `signoff/pending` with their figures: setup, slew and capacitance, antennas, and two open nets that fail routing, LVS and parasitics.
+- The two open nets are diodes that the first round legalized again, out of a tie cell's padding, and routed in the same session without removing their nets' wires. The stage now removes those wires inside an incremental global route, as its main reroute does. That version has not run.
+- Setup: each round's reroute undoes part of its repair, and the diodes add to it. E10's second round reached +0.034 ns and its routes read -0.175 ns; E8's read -0.083 ns after +0.049 ns. A third round reached +0.033 ns before its reroute in a scratch run that was discarded.
+- Own checks: the scan shift and the four-state self-test missed in T7 as in T5. The scan shift's six failed chains were a race of its zero-delay simulation, and the four-state bad case named a port that only the hierarchical netlist has. Both checks are mended; rerun on T7's final database, both passed and both self-tests failed their bad inputs. A whole `make signoff` has not run them yet.
+- Global routing ends with 65 overflows (G11), along the south banks' pin edge and at the mouth of the centre channel on the south edge. Met1 holds a third of the routed wire, and 852 nets of E8 carry more than 300 um of it.
+- The late kit bans 11,083 cells of T7's final database (124 `o2111ai`, 3 `a2111oi`, no `mux4`, `a2111o` or `o2111a`, 10,956 drive-1 scan flops), counted by `scripts/count_banned.tcl`.
 - The cell count is 67,884 against the planned 36,000, with the lane FIFO depth at the low end of its range (`runs/synthesis_size.rst`).
 - Mutants that survive the bench: a transmit lane's held request (98) and output slot enable (103), the register read capture instant (102) and the reset of the scheduler's send pointer (107). None changes a behaviour that the interface chapter states.
 - The protocol models (`make model`, outside CI) pass: the message model explored 3,078,655 states in 127 s and the pipeline model 360,648 in 181 s (`doc/protocol_models.rst`). Their four findings are bench tests, which pass on the RTL.
