@@ -46,7 +46,7 @@ The ECO stage after T7 (E10, judged by T8): repair estimates the wires of the ne
 
 Open:
 - Nothing is signed off. T8's misses stand in `signoff/pending` with their figures: setup, slew and capacitance, antennas, and two open nets that fail routing, LVS and parasitics.
-- The two open nets are diodes that the first round legalized again, out of a tie cell's padding, and routed in the same session without removing their nets' wires. The stage now removes those wires inside an incremental global route, as its main reroute does. That version has not run.
+- The two open nets are diodes that the first round legalized again, out of a tie cell's padding, and routed in the same session without removing their nets' wires. The stage now removes those wires inside an incremental global route, as its main reroute does. That version has not run in a round, but the same reroute on E10's final database in a scratch session left no open in the routing check (T9).
 - Setup: each round's reroute undoes part of its repair, and the diodes add to it. E10's second round reached +0.034 ns and its routes read -0.175 ns; E8's read -0.083 ns after +0.049 ns. A third round reached +0.033 ns before its reroute in a scratch run that was discarded.
 - Own checks: the scan shift and the four-state self-test missed in T7 as in T5. The scan shift's six failed chains were a race of its zero-delay simulation, and the four-state bad case named a port that only the hierarchical netlist has. Both checks are mended; rerun on T7's final database, both passed and both self-tests failed their bad inputs. A whole `make signoff` has not run them yet.
 - Global routing ends with 65 overflows (G11), along the south banks' pin edge and at the mouth of the centre channel on the south edge. Met1 holds a third of the routed wire, and 852 nets of E8 carry more than 300 um of it.
