@@ -258,18 +258,21 @@ report_stage_timing ${output}_repair
 # resized cells move and the router has only their nets to redo. A resized
 # cell must stay free: held, it kept its old place and overlapped its
 # neighbours (121 overlaps in E4).
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+proc legalize_holding {holds} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$holds $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_holding unchanged
 
 # The router keeps a net's old wires, so every net on a new, resized or
 # moved cell loses them and is routed again.
@@ -329,21 +332,18 @@ check_antennas -report_file $reports/${output}_antennas.txt
 # those that moved lose their wires and are routed again, as above: in E10
 # the router, left to mend them itself, kept the old wires, and both
 # diodes were left open.
+proc not_diode {inst} {
+  global diode_cell
+  return [expr {[[$inst getMaster] getName] ne $diode_cell}]
+}
 set diodes [dict create]
-set held {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $diode_cell} {
+  if {![not_diode $inst]} {
     dict set diodes [$inst getName] [$inst getLocation]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
   }
 }
 global_route -start_incremental
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_holding not_diode
 set moved_nets {}
 dict for {name location} $diodes {
   set diode [$block findInst $name]
