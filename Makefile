@@ -149,7 +149,7 @@ FINAL_WORK := build/final
 signoff: $(FLOW_BUILD)/6_final.gds $(SRAM_ANTENNA_LEF)
 	$(MAKE) -k signoff-run worst-paths final-scan final-xcheck final-floorplan banned-cells claim-check \
 	  ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag \
-	  late-eco late-gds late-signoff-run late-check
+	  late-eco late-gds late-signoff-run late-check handoff late-handoff
 
 # The whole run writes its figures to runs/signoff.csv, which is committed
 # with the records of the run.

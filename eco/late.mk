@@ -120,3 +120,8 @@ late-macros-selftest: $(LATE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.odb
 late-signoff-run: $(LATE_BUILD)/6_final.gds $(LATE_BUILD)/6_final_max.spef
 	signoff run signoff/lag_late.toml -D base=$(BASE_BUILD) -D late=$(LATE_BUILD) -D kit=$(LATE_KIT) \
 	  -j $(THREADS) --out build/signoff/lag_late
+
+# hand-off views of the late kit, as for the base
+.PHONY: late-handoff
+late-handoff: $(LATE_BUILD)/6_final.gds $(LATE_BUILD)/6_final_max.spef
+	$(call handoff_views,$(LATE_BUILD),eco/late_settings.tcl,$(LATE_ENV))

@@ -170,10 +170,11 @@ report_stage_timing ${output}_swap
 
 # repair
 # As in the flow's ECO, the weakest buffers stay out of design and setup
-# repair, and scan_en is released for hold repair.
+# repair, design repair keeps its margins, and scan_en is released for hold
+# repair.
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
 set_dont_use $weak_buffers
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $weak_buffers
 unset_case_analysis [get_ports scan_en]

@@ -112,8 +112,10 @@ global_route -start_incremental
 # 41 pins over the specification's 150 ps). Each net with such pins gets a
 # buffer among them that drives only them, ahead of timing repair, which
 # then answers the delay that it adds. The bar lies below the limit since
-# this extraction read lower edges than sign-off's.
-set clock_pin_bar 0.130
+# this extraction read lower edges than sign-off's. Sign-off read 287.74 ps
+# at u_rx_window/ack_out_bitmap_reg[62]/CLK behind a clkbuf_8 of this step
+# (T11), so every such buffer is of the strongest size.
+set clock_pin_bar 0.100
 set slow_pins [dict create]
 set slow_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -161,8 +163,7 @@ dict for {name pins} $slow_pins {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
   set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
-  # A few registers take a clkbuf_8, more the strongest size.
-  set cell [expr {[llength $pins] > 4 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+  set cell [$strong_buffer getName]
   insert_buffer -buffer_cell $cell -net [dict get $slow_nets $name] -load_pins $pins \
     -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
   puts "eco: clock pin buffer $clock_pin_buffers ($cell) on $name for [llength $pins] pins"
@@ -174,7 +175,13 @@ puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock
 # under congestion can run several times its estimate.
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1}]
 set_dont_use $weak_buffers
-repair_design
+
+# Design repair aims below the slew and capacitance limits (in percent),
+# since the reroute and the antenna diodes come after it (T11: 67 slew and
+# 5 capacitance pins over at ss on the ECO's routes).
+set slew_margin 30
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # long nets
 # Repair judges a net by its estimate, so a route that detoured far from
@@ -295,9 +302,10 @@ detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
 # antennas
 # Diodes go in on the routed wires in the router's own session, which then
-# routes only what the repair changed.
+# routes only what the repair changed. T10's two passes left 253, 28 and 4
+# nets, so a third pass follows.
 set antenna_passes 0
-while {[check_antennas] && $antenna_passes < 2} {
+while {[check_antennas] && $antenna_passes < 3} {
   repair_antennas $diode_cell
   detailed_route -output_drc $reports/${output}_antenna_drc.rpt -verbose 1
   incr antenna_passes

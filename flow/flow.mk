@@ -211,17 +211,23 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.gds.digest
 
 # hand-off views
 HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS := physical:ss_100C_1v60:max sdc_func:ss_100C_1v60:max sdc_shift:ss_100C_1v60:max $(addprefix timing:,$(RC_CORNERS))
+
+# handoff_views: build folder, settings, further environment
+define handoff_views
+	@mkdir -p $(1)/handoff $(1)/logs
+	for view in $(HANDOFF_VIEWS); do \
+	  IFS=: read kind corner rc <<< "$$view"; \
+	  $(3) LAG_BUILD=$(1) LAG_SETTINGS=$(2) LAG_HANDOFF=$(1)/handoff LAG_VIEW=$$kind LAG_CORNER=$$corner LAG_RC=$$rc \
+	    $(OPENROAD) flow/handoff.tcl > $(1)/logs/handoff_$${kind}_$$corner.log 2>&1 || { tail -20 $(1)/logs/handoff_$${kind}_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/6_final.gds $(1)/handoff/lag.gds
+	@ls $(1)/handoff
+endef
 
 .PHONY: handoff
 handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_max.spef
-	@mkdir -p $(HANDOFF) $(FLOW_LOGS)
-	for view in physical:ss_100C_1v60:max $(addprefix timing:,$(RC_CORNERS)); do \
-	  IFS=: read kind corner rc <<< "$$view"; \
-	  LAG_HANDOFF=$(HANDOFF) LAG_VIEW=$$kind LAG_CORNER=$$corner LAG_RC=$$rc $(OPENROAD) flow/handoff.tcl \
-	    > $(FLOW_LOGS)/handoff_$${kind}_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_$${kind}_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/lag.gds
-	@ls $(HANDOFF)
+	$(call handoff_views,$(FLOW_BUILD),$(FLOW_SETTINGS))
 
 # floorplan targets
 FLOORPLAN_CHECK_DB ?= $(EARLY_DB)

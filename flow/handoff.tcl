@@ -1,9 +1,9 @@
 source $::env(LAG_SETTINGS)
 set build $::env(LAG_BUILD)
 set handoff $::env(LAG_HANDOFF)
+set view $::env(LAG_VIEW)
 set corner $::env(LAG_CORNER)
 set rc $::env(LAG_RC)
-set view $::env(LAG_VIEW)
 
 # Each session loads one corner only, since with several corners loaded a
 # timing model can take another corner's delays.
@@ -15,12 +15,20 @@ read_liberty $build/lib/${sram}_$corner.lib
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# physical views and constraints
+# abstract and netlists
 if {$view eq "physical"} {
-  read_sdc $::env(LAG_SDC)
-  write_sdc -no_timestamp $handoff/lag.sdc
   write_abstract_lef -bloat_occupied_layers $handoff/lag.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_cell $endcap_cell] $handoff/lag.v
+  write_verilog -remove_cells [concat $fill_cells $tap_cell $endcap_cell $diode_cell] $handoff/lag.v
+  write_verilog -include_pwr_gnd $handoff/lag_physical.v
+  exit
+}
+
+# constraints
+# The mean clock arrivals of the port budgets are resolved on the final
+# database, so each mode's SDC is written as read there.
+if {[regexp {^sdc_(.+)$} $view -> mode]} {
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $handoff/lag_$mode.sdc
   exit
 }
 
