@@ -178,20 +178,19 @@ The ECO (``eco/late.tcl``) works on a copy of the routed base database. It repla
 Hand-off views
 --------------
 
-``make handoff`` (``flow/flow.mk``) brings the final GDS and the final extraction up to date and writes the views to ``build/lag/handoff``, each timing model in a separate OpenROAD session. The last views were written from the database of E8, which equals that of T7.
+``make handoff`` (``flow/flow.mk``) brings the final GDS and the final extraction of the base up to date and writes its views to ``build/lag/handoff``. ``make late-handoff`` (``eco/late.mk``) does the same for the late kit ECO's final database, with the late kit's LEF, Liberty and extraction rules, and writes to ``build/lag_late/handoff``. Each view is written in an OpenROAD session of its own with one corner loaded, since with several corners loaded a timing model can take another corner's delays. ``make signoff`` builds both sets.
 
 ====================================================  ==============================================================================
 File                                                  Contents
 ====================================================  ==============================================================================
 ``lag.gds``                                           final layout with the kit's cell and SRAM layouts
 ``lag.lef``                                           abstract with signal and supply pins, obstructions over the occupied layers
-``lag.v``                                             netlist without fill, tap and endcap cells
+``lag.v``                                             netlist without fill, tap, endcap and antenna diode cells
+``lag_physical.v``                                    netlist with every cell and the supply pins, for LVS at the chip level
 ``lag_<corner>.lib``                                  timing model of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each with the SPEF of its RC corner and no input driving cell
 ``lag_max.spef``, ``lag_nom.spef``, ``lag_min.spef``  parasitics of the final database at the three RC corners
-``lag.sdc``                                           constraints of mode func as read on the final database
+``lag_func.sdc``, ``lag_shift.sdc``                   constraints of each mode as read on the final database
 ====================================================  ==============================================================================
-
-Mode shift is taken from ``constraints/shift.sdc``. The views of the late kit come from the make file of the ECO, ``eco/late.mk``, which writes into ``build/lag_late``. Its target ``late-gds`` writes the GDS, and ``late-eco`` writes the netlist and the SPEF files. It has no target yet for the abstract, the timing models or the SDC.
 
 Open items
 ----------

@@ -36,8 +36,9 @@ if {![llength $banned_cells]} {
 }
 lappend dont_use_cells {*}$banned_cells
 
-# The ECO routes on four threads, the machine's share for one run.
-set route_threads 4
+# The ECO routes on six threads, which leaves the rest of the machine to the
+# base's sign-off run beside it.
+set route_threads 6
 
 # Every repair_timing of the late ECO skips buffer removal. On the first
 # round's routes the flow's ECO round stopped in its first unbuffer move
