@@ -44,7 +44,7 @@ $(LATE_BUILD)/6_1_extract_max.spef: $(LATE_BUILD)/6_0_late.odb flow/extract.tcl
 	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_EXTRACT="6_0_late 6_1_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
 	  $(OPENROAD) flow/extract.tcl > $(LATE_LOGS)/6_1_extract.log 2>&1 || { tail -20 $(LATE_LOGS)/6_1_extract.log; exit 1; }
 
-$(LATE_BUILD)/6_1_eco.odb: $(LATE_BUILD)/6_1_extract_max.spef flow/eco.tcl $(LATE_SETTINGS) $(FLOW_SDC)
+$(LATE_BUILD)/6_1_eco.odb: $(LATE_BUILD)/6_1_extract_max.spef $(NPC_PAIRS) flow/eco.tcl $(LATE_SETTINGS) $(FLOW_SDC)
 	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_ECO="6_0_late 6_1_extract 6_1_eco" \
 	  $(OPENROAD) flow/eco.tcl > $(LATE_LOGS)/6_1_eco.log 2>&1 || { tail -20 $(LATE_LOGS)/6_1_eco.log; exit 1; }
 	@cat $(LATE_REPORTS)/6_1_eco_before_timing.txt $(LATE_REPORTS)/6_1_eco_repair_timing.txt

@@ -7,6 +7,11 @@ set reports $::env(LAG_REPORTS)
 lassign $::env(LAG_ECO) input spef output
 set block [open_stage $build/$input.odb]
 set ::clock_tree_built 1
+
+# cell pairs that break the nitride poly cut spacing, for the legalization
+set npc_file [open $::env(LAG_NPC_PAIRS)]
+set npc_pairs [read $npc_file]
+close $npc_file
 read_sdc $::env(LAG_SDC)
 set_thread_count $route_threads
 
@@ -282,6 +287,57 @@ proc legalize_holding {holds} {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 legalize_holding unchanged
+
+# nitride poly cut spacing
+# Some cells break npc.2 where they abut in a row, as o21ai_0 does to the
+# left of and2_0 (T11: four findings, each at such a pair that the
+# placement had left). scripts/npc_pairs.py lists every such pair of the
+# kit's layouts. The left cell of each pair found here moves with a site
+# of padding on its right, every other cell held.
+proc npc_conflicts {pairs} {
+  set forbidden [dict create]
+  foreach {left right left_orient right_orient} $pairs {
+    dict set forbidden [list $left $right $left_orient $right_orient] 1
+  }
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set conflicts {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 1} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i-1] x1 x2 left
+      lassign [lindex $cells $i] x3 x4 right
+      if {$x2 != $x3} continue
+      set key [list [[$left getMaster] getName] [[$right getMaster] getName]]
+      foreach inst [list $left $right] {
+        lappend key [expr {[$inst getOrient] in {R0 MX} ? "R0" : "MY"}]
+      }
+      if {[dict exists $forbidden $key]} {
+        lappend conflicts $left
+      }
+    }
+  }
+  return $conflicts
+}
+proc npc_held {inst} {
+  global npc_moving
+  return [expr {![dict exists $npc_moving [$inst getName]]}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set conflicts [npc_conflicts $npc_pairs]
+  puts "eco: [llength $conflicts] cells abut a neighbour that breaks npc.2"
+  if {![llength $conflicts]} break
+  set npc_moving [dict create]
+  foreach inst $conflicts {
+    dict set npc_moving [$inst getName] 1
+  }
+  set_placement_padding -instances [get_cells [dict keys $npc_moving]] -right 1
+  legalize_holding npc_held
+}
 
 # The router keeps a net's old wires, so every net on a new, resized or
 # moved cell loses them and is routed again.

@@ -23,6 +23,7 @@ export LAG_SDC := $(FLOW_SDC)
 export LAG_RTL := $(RTL_FILES)
 export LAG_THREADS := $(FLOW_THREADS)
 export LAG_TIMING_DRIVEN = $(FLOW_TIMING_DRIVEN)
+export LAG_NPC_PAIRS := $(abspath $(FLOW_BUILD)/npc_pairs.txt)
 export QT_QPA_PLATFORM := offscreen
 
 # Each library corner is paired with the extraction rules of its RC corner.
@@ -155,10 +156,19 @@ $$(FLOW_BUILD)/$(3)_max.spef: $$(FLOW_BUILD)/$(1).digest
 	$(if $(filter-out {},$(4)),@cat $$(FLOW_REPORTS)/$(4)_timing.txt)
 endef
 
+# cell pairs that break the nitride poly cut spacing where they abut
+NPC_PAIRS := $(FLOW_BUILD)/npc_pairs.txt
+KIT_CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+KIT_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+$(NPC_PAIRS): scripts/npc_pairs.py $(KIT_CELL_GDS) $(KIT_CELL_LEF)
+	@mkdir -p $(@D)
+	$(or $(PYTHON_EXE),python3) scripts/npc_pairs.py $(KIT_CELL_GDS) $(KIT_CELL_LEF) $@
+
 # eco_round: stage, routed database, SPEF prefix of its extraction
 define eco_round
-$$(FLOW_BUILD)/$(1).digest: $$(FLOW_BUILD)/$(2).odb $$(FLOW_BUILD)/$(3)_max.spef FORCE
-	$$(call digest,$$(FLOW_BUILD)/$(2).odb $(foreach rc,max nom min,$$(FLOW_BUILD)/$(3)_$(rc).spef) flow/eco.tcl $$(FLOW_SETTINGS) $$(FLOW_SDC))
+$$(FLOW_BUILD)/$(1).digest: $$(FLOW_BUILD)/$(2).odb $$(FLOW_BUILD)/$(3)_max.spef $$(NPC_PAIRS) FORCE
+	$$(call digest,$$(FLOW_BUILD)/$(2).odb $(foreach rc,max nom min,$$(FLOW_BUILD)/$(3)_$(rc).spef) $$(NPC_PAIRS) flow/eco.tcl $$(FLOW_SETTINGS) $$(FLOW_SDC))
 
 $$(FLOW_BUILD)/$(1).odb: $$(FLOW_BUILD)/$(1).digest
 	LAG_ECO="$(2) $(3) $(1)" \
