@@ -117,10 +117,11 @@ global_route -start_incremental
 # 41 pins over the specification's 150 ps). Each net with such pins gets a
 # buffer among them that drives only them, ahead of timing repair, which
 # then answers the delay that it adds. The bar lies below the limit since
-# this extraction read lower edges than sign-off's. Sign-off read 287.74 ps
-# at u_rx_window/ack_out_bitmap_reg[62]/CLK behind a clkbuf_8 of this step
-# (T11), so every such buffer is of the strongest size.
-set clock_pin_bar 0.100
+# this extraction read lower edges than sign-off's. Every such buffer is
+# of the strongest size, since sign-off read 287.74 ps at
+# u_rx_window/ack_out_bitmap_reg[62]/CLK behind a clkbuf_8 of this step
+# (T11).
+set clock_pin_bar 0.130
 set slow_pins [dict create]
 set slow_nets [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -158,21 +159,38 @@ dict for {name pins} $slow_pins {
     }
     continue
   }
-  set xs {}
-  set ys {}
+
+  # Pins within reach of each other share a buffer at their centre. In
+  # T10 one buffer took two port registers of a level-6 net 440 um apart,
+  # and its own net gave 287.74 ps at tt (T11).
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {100 * $dbu}]
+  set clusters {}
   foreach pin $pins {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    set joined 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset clusters $i 2 [linsert $members end [list $pin $x $y]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list $x $y [list [list $pin $x $y]]]
+    }
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}]
-  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
   set cell [$strong_buffer getName]
-  insert_buffer -buffer_cell $cell -net [dict get $slow_nets $name] -load_pins $pins \
-    -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
-  puts "eco: clock pin buffer $clock_pin_buffers ($cell) on $name for [llength $pins] pins"
-  incr clock_pin_buffers
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
+    insert_buffer -buffer_cell $cell -net [dict get $slow_nets $name] -load_pins [lmap member $members {lindex $member 0}] \
+      -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
+    puts "eco: clock pin buffer $clock_pin_buffers ($cell) on $name for [llength $members] pins"
+    incr clock_pin_buffers
+  }
 }
 puts "eco: [llength [concat {*}[dict values $slow_pins]]] clock pins over $clock_pin_bar ns at tt, $clock_pin_buffers buffers inserted, $clock_pin_resized resized"
 
