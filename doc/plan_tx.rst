@@ -68,7 +68,7 @@ An acknowledgment goes through three stages and is applied in the third cycle af
      - Work
    * - port
      - transfer edge
-     - ``ack_in_bitmap``, ``ack_in_base`` and ``ack_in_valid`` are registered with no logic in front. ``ack_in_ready`` is a register that is 1 outside reset. The valid is qualified by a registered copy of ``ack_in_ready`` in the next stage.
+     - ``ack_in_bitmap``, ``ack_in_base`` and ``ack_in_valid`` are registered with no logic in front. The base is registered twice, once for the rotator and range selects and once, with a reset, for the distance compare. ``ack_in_ready`` is a register that is 1 outside reset. The valid is qualified by a registered copy of ``ack_in_ready`` in the next stage.
    * - align
      - 1
      - The bitmap is rotated by ``base[5:0]`` into slot order. The distance ``m = tx_next - base`` is classed as near (below 64) or far (64 to 127), and the ring range R from slot ``tx_next % 64`` up to slot ``base % 64`` (all slots when they are equal) is decoded. Both masks ``R | rotated`` and ``R & rotated`` are registered with the class and the 16-bit distance.

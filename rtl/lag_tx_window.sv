@@ -94,6 +94,7 @@ module lag_tx_window
   // port stage
   logic [WINDOW-1:0] port_bitmap;
   logic [15:0]       port_base;
+  logic [15:0]       port_base_compare;
   logic              port_valid_raw;
   logic              port_ready;
   logic              port_valid;
@@ -107,6 +108,17 @@ module lag_tx_window
       ack_in_ready <= 1'b1;
       port_valid_raw <= ack_in_valid;
       port_ready <= ack_in_ready;
+    end
+  end
+
+  // The window compare has a copy of the base of its own, because the rotator and range selects load port_base
+  // with over a hundred pins across the window (T11: 2.6 ns from its clock pin through two buffers of 249 fF on
+  // the compare path). The reset keeps synthesis from merging the two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_base_compare <= '0;
+    end else begin
+      port_base_compare <= ack_in_base;
     end
   end
 
@@ -145,9 +157,9 @@ module lag_tx_window
 
   // a block completing in this cycle is already counted, because it is held when the apply stage runs, so both
   // boundaries are used and the result is selected late
-  assign distance = block_done ? (tx_next_plus - port_base) : (tx_next - port_base);
-  assign test_next = window_test(tx_next, tx_next_upper_less, port_base);
-  assign test_next_plus = window_test(tx_next_plus, tx_next_plus_upper_less, port_base);
+  assign distance = block_done ? (tx_next_plus - port_base_compare) : (tx_next - port_base_compare);
+  assign test_next = window_test(tx_next, tx_next_upper_less, port_base_compare);
+  assign test_next_plus = window_test(tx_next_plus, tx_next_plus_upper_less, port_base_compare);
   assign {distance_below_128, distance_below_64} = block_done ? test_next_plus : test_next;
 
   // bit i of the bitmap moves to slot base + i
