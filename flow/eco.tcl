@@ -204,6 +204,11 @@ set_dont_use $weak_buffers
 # 5 capacitance pins over at ss on the ECO's routes).
 set slew_margin 30
 set cap_margin 20
+
+# The test inputs are released while the design is repaired. Held at 0,
+# their nets carry no edge, and repair left the scan enable at 2.02 ns on
+# u_rx_arb1/after_last_reg[1]/SCE, which sign-off checks in both modes (T12).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # long nets
@@ -274,6 +279,7 @@ dict for {name net} $long_nets {
   incr long_buffers
 }
 puts "eco: [dict size $long_nets] nets over their limits, $long_buffers buffers inserted, $long_resized drivers resized"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $weak_buffers
@@ -282,7 +288,12 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair leaves the paths from the scan inputs to the chains' first
 # flops short (T10: -0.11 ns at ff after repair), as at the clock tree.
+# The delay cells aim 50 ps past zero through a larger hold uncertainty,
+# since sign-off read 20 ps less than this extraction on such a path
+# (T12: -0.020 ns from scan_in[2] to u_tx_window/port_base_reg[14]/SCD).
+set_clock_uncertainty -hold 0.1 [get_clocks {clk pclk}]
 puts "eco: [delay_hold_endpoints ${output}_hold_delay 0] hold delay cells"
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing ${output}_repair
 
