@@ -5,6 +5,13 @@ set reports $::env(LAG_REPORTS)
 # LAG_ECO names the routed database, the prefix of its SPEF files and the
 # database that the round writes.
 lassign $::env(LAG_ECO) input spef output
+
+# New cells and nets are named after the round's input database, so that a
+# second round on another database (the late kit's) makes no name twice.
+# The tag begins with a letter, since write_verilog does not escape a name
+# that begins with a digit and the netlist of T12 failed to parse on
+# 6_1_eco_hold_delay_net_0.
+set tag eco_$input
 set block [open_stage $build/$input.odb]
 set ::clock_tree_built 1
 
@@ -151,7 +158,7 @@ dict for {name pins} $slow_pins {
   foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver ne "" && [string match clkpin_buf_* [$driver getName]]} {
+  if {$driver ne "" && [string match eco_*_clkpin_* [$driver getName]]} {
     if {[[$driver getMaster] getName] ne [$strong_buffer getName]} {
       $driver swapMaster $strong_buffer
       puts "eco: clock pin buffer [$driver getName] on $name resized for [llength $pins] pins"
@@ -187,7 +194,7 @@ dict for {name pins} $slow_pins {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] / double($dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members] / double($dbu)}]
     insert_buffer -buffer_cell $cell -net [dict get $slow_nets $name] -load_pins [lmap member $members {lindex $member 0}] \
-      -location [list $x $y] -buffer_name clkpin_buf_$clock_pin_buffers -net_name clkpin_net_$clock_pin_buffers
+      -location [list $x $y] -buffer_name ${tag}_clkpin_$clock_pin_buffers -net_name ${tag}_clkpin_net_$clock_pin_buffers
     puts "eco: clock pin buffer $clock_pin_buffers ($cell) on $name for [llength $members] pins"
     incr clock_pin_buffers
   }
@@ -236,7 +243,7 @@ dict for {name net} $long_nets {
   set loads [sta::net_load_pins $net]
   if {$driver eq "" || [llength $loads] == 0} continue
   set driver_inst [[sta::sta_to_db_pin $driver] getInst]
-  if {[string match clkpin_buf_* [$driver_inst getName]]} continue
+  if {[string match eco_*_clkpin_* [$driver_inst getName]]} continue
   lassign [sta::pin_location $driver] x0 y0
   set xs {}
   set ys {}
@@ -275,7 +282,7 @@ dict for {name net} $long_nets {
   }
   set cell [expr {[llength $loads] > 4 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
-    -buffer_name long_${output}_$long_buffers -net_name long_${output}_net_$long_buffers
+    -buffer_name ${tag}_long_$long_buffers -net_name ${tag}_long_net_$long_buffers
   incr long_buffers
 }
 puts "eco: [dict size $long_nets] nets over their limits, $long_buffers buffers inserted, $long_resized drivers resized"
@@ -292,7 +299,7 @@ repair_timing -hold -hold_margin $hold_margin
 # since sign-off read 20 ps less than this extraction on such a path
 # (T12: -0.020 ns from scan_in[2] to u_tx_window/port_base_reg[14]/SCD).
 set_clock_uncertainty -hold 0.1 [get_clocks {clk pclk}]
-puts "eco: [delay_hold_endpoints ${output}_hold_delay 0] hold delay cells"
+puts "eco: [delay_hold_endpoints ${tag}_hold_delay 0] hold delay cells"
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing ${output}_repair
