@@ -15,6 +15,15 @@ late-eco: $(LATE_BUILD)/6_final_max.spef $(LATE_BUILD)/6_final.v late-banned
 late-gds: $(LATE_BUILD)/6_final.gds
 late-check: late-banned late-banned-selftest late-macros late-macros-selftest
 
+# late synthesis
+# The base's synthesized netlist holds cells that the late kit no longer
+# has, so the sign-off reads the late kit's synthesis of the same RTL as
+# the reference for equivalence and the gate-level bench.
+$(LATE_BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(LATE_SETTINGS) $(LATE_KIT)/late_kit.txt
+	@mkdir -p $(LATE_LOGS) $(LATE_REPORTS)
+	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl yosys -c flow/synth.tcl > $(LATE_LOGS)/1_synth.log 2>&1 || { tail -20 $(LATE_LOGS)/1_synth.log; exit 1; }
+	@tail -1 $(LATE_REPORTS)/synth_units.txt
+
 # base copy
 # The ECO never writes into the base's build folder.
 $(LATE_BUILD)/6_0_base.odb: $(BASE_BUILD)/6_final.odb
@@ -117,7 +126,7 @@ late-macros-selftest: $(LATE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.odb
 	fi
 	rm -f $(LATE_CHECKS)/macros_moved.odb
 
-late-signoff-run: $(LATE_BUILD)/6_final.gds $(LATE_BUILD)/6_final_max.spef
+late-signoff-run: $(LATE_BUILD)/6_final.gds $(LATE_BUILD)/6_final_max.spef $(LATE_BUILD)/1_synth.v
 	signoff run signoff/lag_late.toml -D base=$(BASE_BUILD) -D late=$(LATE_BUILD) -D kit=$(LATE_KIT) \
 	  -j $(THREADS) --out build/signoff/lag_late
 

@@ -44,7 +44,10 @@ set route_threads 6
 # round's routes the flow's ECO round stopped in its first unbuffer move
 # with GRT-0703 (no segment of the incremental global route reached the
 # pin position), so the rounds that read these settings keep every buffer.
-rename repair_timing repair_timing_with_removal
-proc repair_timing {args} {
-  repair_timing_with_removal -skip_buffer_removal {*}$args
+# Synthesis reads these settings too, and has no such command.
+if {[info commands repair_timing] ne ""} {
+  rename repair_timing repair_timing_with_removal
+  proc repair_timing {args} {
+    repair_timing_with_removal -skip_buffer_removal {*}$args
+  }
 }

@@ -9,10 +9,11 @@ base = "build/lag"
 late = "build/lag_late"
 kit = "build/late_kit"
 
-# The ECO changes no RTL, so the base's synthesized netlist stays the
-# reference for equivalence.
+# The ECO changes no RTL. The reference for equivalence and the
+# gate-level bench is the late kit's synthesis of that RTL, since the
+# base's synthesized netlist holds cells that the late kit has no view of.
 [files]
-synth = "$base/1_synth.v"
+synth = "$late/1_synth.v"
 odb = "$late/6_final.odb"
 gds = "$late/6_final.gds"
 def = "$late/6_final.def"
