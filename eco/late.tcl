@@ -128,9 +128,12 @@ set cells_added 0
 foreach plan $plans {
   lassign $plan name family drive nets location orient order
   odb::dbInst_destroy [$block findInst $name]
-  set inner_net [odb::dbNet_create $block ${name}_split]
+
+  # A new net never takes the name of a new cell. In L3 sign-off read no
+  # or partial parasitics on 44 nets named like their driving cell.
+  set inner_net [odb::dbNet_create $block ${name}_split_net]
   if {$family eq "mux4"} {
-    set second_net [odb::dbNet_create $block ${name}_split1]
+    set second_net [odb::dbNet_create $block ${name}_split1_net]
     set low [place_cell [drive_of mux2 1] ${name}_split $location $orient]
     set high [place_cell [drive_of mux2 1] ${name}_split1 $location $orient]
     set main [place_cell [drive_of mux2 $drive] $name $location $orient]
