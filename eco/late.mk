@@ -128,7 +128,7 @@ late-macros-selftest: $(LATE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.odb
 
 late-signoff-run: $(LATE_BUILD)/6_final.gds $(LATE_BUILD)/6_final_max.spef $(LATE_BUILD)/1_synth.v
 	signoff run signoff/lag_late.toml -D base=$(BASE_BUILD) -D late=$(LATE_BUILD) -D kit=$(LATE_KIT) \
-	  -j $(THREADS) --out build/signoff/lag_late
+	  -j $(THREADS) --out build/signoff/lag_late --record
 
 # hand-off views of the late kit, as for the base
 .PHONY: late-handoff
