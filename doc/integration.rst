@@ -11,36 +11,36 @@ The floorplan stage computes the outline from the synthesized netlist at 45% sta
 ==========================  ====================================================================
 Quantity                    Value
 ==========================  ====================================================================
-Die                         3078.78 um by 2061.76 um, 6,347,705 um2 (T7)
-Core                        3058.54 um by 2040.00 um from (10.12, 10.88) um (T7)
-Starting utilization        44.98% (T7)
-Cell area, SRAMs included   3,132,591 um2 (T7), 3,145,600 um2 (T8)
-Transmit banks              north row at y = 1612.86 um (T7)
-Receive banks               south row at y = 32.76 um (T7)
-Bank columns                x = 30.36, 808.68, 1587.00 and 2365.32 um, each bank 683.1 um by 416.54 um (T7)
+Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T15)
+Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T15)
+Starting utilization        44.98% (T13)
+Cell area, SRAMs included   3,173,625 um2 without fill (T15)
+Transmit banks              north row at y = 1599.06 um (T15)
+Receive banks               south row at y = 32.76 um (T15)
+Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T15)
 ==========================  ====================================================================
 
-The locked goal holds the die area to at most 6,348,000 um2. The abstract written from E8 obstructs nwell to met5 across the whole width from y = 0 to 2051.12 um, and the chip routes nothing over the block.
+The locked goal holds the die area to at most 6,348,000 um2. The abstract obstructs nwell to met5 over the whole block, and the chip routes nothing over it.
 
 Pins
 ----
 
-Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final DEF of E8 and of E10, which agree pin for pin (T7, T8).
+Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T15.
 
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 Group               Ports                                           Edge   Layer  Span (um)             Pins  Pin centres (um)
 ==================  ==============================================  =====  =====  ====================  ====  ====================
-lanes transmit      ``lane_tx_*``                                   east   met3   y 1031.08 to 1612.86  76    y 1034.62 to 1609.22
-lanes receive       ``lane_interval_start``, ``lane_rx_*``          east   met3   y 449.30 to 1031.08   77    y 453.22 to 1027.14
-host transmit       ``s_axis_*``                                    west   met3   y 1031.08 to 1612.86  39    y 1038.70 to 1605.14
-host receive        ``m_axis_*``                                    west   met3   y 449.30 to 1031.08   39    y 456.62 to 1023.74
-APB                 ``pclk``, ``presetn``, ``apb_*``                south  met2   x 713.46 to 808.68    83    x 714.15 to 807.99
-clock and test      ``clk``, ``rst_n``, ``test_mode``, ``scan_*``   south  met2   x 1491.78 to 1587.00  36    x 1492.01 to 1520.53
-acknowledgment out  ``ack_out_*``                                   south  met2   x 1491.78 to 1587.00  82    x 1521.45 to 1586.77
-acknowledgment in   ``ack_in_*``                                    south  met2   x 2270.10 to 2365.32  82    x 2270.79 to 2364.63
+lanes transmit      ``lane_tx_*``                                   east   met3   y 1024.18 to 1599.06  76    y 1027.82 to 1594.94
+lanes receive       ``lane_interval_start``, ``lane_rx_*``          east   met3   y 449.30 to 1024.18   77    y 453.22 to 1020.34
+host transmit       ``s_axis_*``                                    west   met3   y 1024.18 to 1599.06  39    y 1031.22 to 1591.54
+host receive        ``m_axis_*``                                    west   met3   y 449.30 to 1024.18   39    y 456.62 to 1016.94
+APB                 ``pclk``, ``presetn``, ``apb_*``                south  met2   x 713.46 to 802.24    83    x 714.15 to 801.55
+clock and test      ``clk``, ``rst_n``, ``test_mode``, ``scan_*``   south  met2   x 1485.34 to 1573.66  36    x 1485.57 to 1511.79
+acknowledgment out  ``ack_out_*``                                   south  met2   x 1485.34 to 1573.66  82    x 1512.71 to 1573.43
+acknowledgment in   ``ack_in_*``                                    south  met2   x 2256.76 to 2345.54  82    x 2257.45 to 2344.85
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 
-``clk`` is at x = 1492.01 um and ``pclk`` at x = 714.15 um. The abstract gives the position of each pin. Lane n uses bits 16n+15 to 16n of the data buses and bit n of the others.
+``clk`` is at x = 1485.57 um and ``pclk`` at x = 714.15 um. The abstract gives the position of each pin. Lane n uses bits 16n+15 to 16n of the data buses and bit n of the others.
 
 Clocks and modes
 ----------------
@@ -50,11 +50,11 @@ Clocks and modes
 =====  ============  =============  =================  ================  ==========================================
 Clock  Period, func  Period, shift  Setup uncertainty  Hold uncertainty  Arrival at the registers at ss, tt, ff
 =====  ============  =============  =================  ================  ==========================================
-clk    12.8 ns       40 ns          0.4 ns             0.05 ns           4.77, 2.64 and 1.73 ns (T7)
-pclk   20 ns         40 ns          0.6 ns             0.05 ns           1.38, 0.77 and 0.51 ns (T7)
+clk    12.8 ns       40 ns          0.4 ns             0.05 ns           4.73 ns at ss and 1.67 ns at ff (T13)
+pclk   20 ns         40 ns          0.6 ns             0.05 ns           1.33 ns at ss and 0.48 ns at ff (T13)
 =====  ============  =============  =================  ================  ==========================================
 
-Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times above. The sign-off check that holds the registers on port paths within 500 ps of that mean passed in T7.
+Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times above. The arrivals above are the means of the clock tree stage of T13, on placement parasitics, and the final database's tree differs from them by the ECO's clock-pin buffers. The sign-off check that holds the registers on port paths within 500 ps of that mean passed in T16.
 
 =========================================  ===================  ===================  =====
 Ports                                      Mode func            Mode shift           Load
@@ -124,6 +124,7 @@ Source                                            Power         ``VPWR``        
 hand estimate (Physical design, Power grid)       about 110 mW  5.6 mV (0.3%)
 sign-off, T7                                      144.4 mW      6.59 mV (0.37%)   6.09 mV (0.34%)
 sign-off, T8                                      144.3 mW      6.59 mV (0.37%)   not recorded
+sign-off, T16                                     147.0 mW      6.67 mV (0.37%)   6.41 mV (0.36%)
 ================================================  ============  ================  ================
 
 Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs.

@@ -12,16 +12,16 @@ lag,bench_m_axis_words_per_cycle,0.85
 lag,bench_steady_end_ns,111245
 lag,bench_steady_start_ns,32397
 lag,bench_tx_copies_per_block,1.093
-lag,cell_area_um2,820910
+lag,cell_area_um2,818511
 lag,core_area_um2,6.15774e+06
 lag,die_area_um2,6.26532e+06
-lag,excepted_endpoints,4880
+lag,excepted_endpoints,4886
 lag,exceptions,21
-lag,hold_slack_ns,-0.188648
+lag,hold_slack_ns,0.065884
 lag,max_delays_ns,12.8
 lag,period_ns,12.8
-lag,power_mw,148.943
-lag,setup_slack_ns,-0.213763
-lag,synth_cells,48824
-lag,timed_endpoints,52613
-lag,wire_length_um,6.804e+06
+lag,power_mw,147.035
+lag,setup_slack_ns,-0.500851
+lag,synth_cells,48913
+lag,timed_endpoints,52696
+lag,wire_length_um,6.56376e+06
