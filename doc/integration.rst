@@ -137,11 +137,11 @@ The design is full scan with 16 chains, stitched in placement order within each 
 ========  =====  ========  ========================================
 Chains    Clock  Flops     Ports
 ========  =====  ========  ========================================
-0 to 14   clk    747 each  ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14   clk    767, 768  ``scan_in[14:0]``, ``scan_out[14:0]``
 15        pclk   123       ``scan_in[15]``, ``scan_out[15]``
 ========  =====  ========  ========================================
 
-The lengths are those of the chain report of E8 (11,328 flops, T7), which E10 keeps. A full load takes 747 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+0.756 ns at ss) and hold at all three corners in T7. The scan shift check passed all 16 chains when it was rerun on the final database of T7 after its fix.
+The lengths are those of the chain report of T15 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.280 ns at ss) and hold (+0.066 ns at ff) in T16, and the scan shift check passed all 16 chains on T15's final database.
 
 SRAM timing
 -----------
@@ -171,10 +171,10 @@ Item                                      Late kit against the installed kit
 met1 to met3 capacitance per unit length  +15% in the technology LEF, the extraction rules of all three RC corners and the wire estimate
 banned cells                              ``mux4``, ``a2111o``, ``a2111oi``, ``o2111a``, ``o2111ai`` and the 11 drive-1 scan flops, 27 cells in all
 resistance, other layers, SRAM views      unchanged
-banned instances in the base              11,083 in the final database of T7 (10,956 drive-1 scan flops, 124 ``o2111ai``, 3 ``a2111oi``)
+banned instances in the base              12,002 in the final database of T15 (11,113 drive-1 scan flops, 776 ``mux4``, 113 four-input AND-OR cells)
 ========================================  ==============================================================================
 
-The ECO (``eco/late.tcl``) works on a copy of the routed base database. It replaces each drive-1 scan flop with the drive-2 flop of the same function, which has the same pins and is one site wider. Each four-input AND-OR cell becomes the three-input cell of the same drive behind an ``or2`` or ``and2``, and each ``mux4`` becomes three ``mux2``. The ECO then repairs timing on the late extraction, legalizes the changed cells with the other cells held, and routes the changed nets again. A second round repeats the ECO of the flow with the late views. The late sign-off configuration keeps the same limits with pins, pin order and outline frozen, and a separate check holds the SRAM placement to that of the base. No run of the ECO or of its sign-off is recorded yet. Their figures will be recorded in the Runs document under new run names and in the table of targets and results.
+The ECO (``eco/late.tcl``) works on a copy of the routed base database. It replaces each drive-1 scan flop with the drive-2 flop of the same function, which has the same pins and is one site wider. Each four-input AND-OR cell becomes the three-input cell of the same drive behind an ``or2`` or ``and2``, and each ``mux4`` becomes three ``mux2``. The ECO then repairs timing on the late extraction, legalizes the changed cells with the other cells held, and routes the changed nets again. A second round repeats the ECO of the flow with the late views. The late sign-off configuration keeps the same limits with pins, pin order and outline frozen, and a separate check holds the SRAM placement to that of the base. The late configuration reads the late kit's own synthesis of the same RTL as its reference, since the base's synthesized netlist holds cells that the late kit has no view of. The ECO ran on T15's final database as L4 and was signed off as L5 (Runs, Late kit ECO on T15). It is not signed off: one net of the acknowledgment output, detoured in the strip below a receive bank, leaves setup at about -9.8 ns.
 
 Hand-off views
 --------------
@@ -196,14 +196,11 @@ File                                                  Contents
 Open items
 ----------
 
-* Nothing is signed off. The misses of T8 stand on the pending list with their figures.
-* Setup in mode func at ss is -0.175 ns at 10 of 23,579 endpoints, TNS -0.898 ns, from ``u_rx_lane2/header_seq_reg[0]`` to ``u_rx_window/slot_busy_reg[15]`` (T8). T7 read -0.086 ns at one endpoint.
-* 9 slew and 2 capacitance pins are over their limits at ss, the worst ``u_rx_arb3/u_sram/u_macro/addr0[7]`` at 1.526 ns against 1.5 ns (T8). T7 had 115 and 11.
-* 6 nets break the antenna rule (T8), against 1,211 in T7.
-* Two diode nets are open in T8 (``net3683`` and ``u_tx_arb3/_0368_``), which fails routing, LVS and parasitics. The reroute that cures them left no open in the routing check of T9, a scratch session, but LVS and parasitics were not rerun there, and the ECO stage has not yet run with it.
-* The receive window's claim path was changed in 5885c40, and synthesis now maps area-first. The hand-off views of E8 are of the RTL before that change. The closure trial S3 computed a core of 3038.76 um by 2026.40 um from the new netlist, and the die and the pin spans above will change with the next routed run.
-* Global routing ended with 65 overflows (G11), along the south banks' pin edge and at the mouth of the centre channel on the south edge, which carries the clock, test and acknowledgment output pins.
-* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T7).
-* The mended scan shift and four-state checks have not yet run in a whole ``make signoff``.
+* Nothing is signed off in either kit. The misses of T16 (base) and L5 (late kit) stand on the pending list with their figures.
+* Base setup in mode func at ss is -0.501 ns at 35 endpoints, TNS -4.389 ns, on the receive claim path from ``u_rx_window/header_select_reg[182]`` to ``slot_busy_reg[29]`` (T16).
+* 71 slew and 3 capacitance pins of the base are over their limits at ss, the worst load ``u_rx_window/ack_out_bitmap_reg[40]/Q`` at 658.1 fF, a port register in the strip below a receive bank (T16).
+* One base net breaks the antenna rule, at a ratio of 435.97 against 400 (T16).
+* The acknowledgment port registers and their logic are placed in the 20 um strips below the receive banks, where routes detour. The late kit ECO left one such net at 0.79 pF.
+* Global routing ends with overflow (84 in T13) at the south banks' pin edge.
+* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T16).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.
-* No run of the late kit ECO or of its sign-off is recorded (see `Late kit`_).
