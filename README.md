@@ -8,24 +8,24 @@ The picture is metal 1 to 5 of the final GDS of run T15 (the ECO round of commit
 
 ## Targets and results
 
-Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. T15 is what `make gds FLOW_THREADS=6` builds from this repository's RTL and flow, since the commits after 4461781 change only the late kit's part, the records and the documents. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. T15 is what `make gds FLOW_THREADS=6` builds from this repository's RTL and flow, since the commits after 4461781 change only the late kit's part, the records and the documents. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The late kit's column comes from L5, the late configuration's sign-off run on L4, the late kit ECO of T15, whose figures are in the same file under `lag_late`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
-| Target | Specification | Base (T16) | Late kit (LATE_RUN) |
+| Target | Specification | Base (T16) | Late kit (L5 on L4) |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -0.501 ns in mode func, 35 of 24,186 endpoints (`u_rx_window/header_select_reg[182]` to `slot_busy_reg[29]`) | LATE_SETUP |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.066 ns | LATE_HOLD |
-| Clock-pin slew | 150 ps at tt | met | LATE_CLOCKS |
-| Slew and capacitance | the library's limits | 71 slew and 3 capacitance pins over at ss, the worst 658.1 fF at `u_rx_window/ack_out_bitmap_reg[40]/Q` | LATE_ELEC |
-| Antennas | none | 1 net over the ratio (435.97 against 400) | LATE_ANT |
-| DRC, LVS | clean | clean (SRAMs as black boxes, density not checked) | LATE_DRC |
-| Banned cells | none in the late kit | 12,002 in the base (776 `mux4`, 113 four-input AND-OR cells, 11,113 drive-1 scan flops) | LATE_BANNED |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | WNS -0.501 ns in mode func, 35 of 24,186 endpoints (`u_rx_window/header_select_reg[182]` to `slot_busy_reg[29]`) | WNS -9.735 ns at 118 endpoints, on `ack_out_ready` to `u_rx_window/ack_out_bitmap_reg[48]` through a net detoured to 0.79 pF |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.066 ns | met in both modes, worst +0.032 ns |
+| Clock-pin slew | 150 ps at tt | met | met |
+| Slew and capacitance | the library's limits | 71 slew and 3 capacitance pins over at ss, the worst 658.1 fF at `u_rx_window/ack_out_bitmap_reg[40]/Q` | 96 slew and 4 capacitance pins over at ss, the worst 791.7 fF at `u_rx_window/_16188_/Y` |
+| Antennas | none | 1 net over the ratio (435.97 against 400) | none |
+| DRC, LVS | clean | clean (SRAMs as black boxes, density not checked) | clean (same limits) |
+| Banned cells | none in the late kit | 12,002 in the base (776 `mux4`, 113 four-input AND-OR cells, 11,113 drive-1 scan flops) | 0 (`scripts/count_banned.tcl`, which rejects the base) |
 | Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | the same RTL |
 | Receive to acknowledgment | at most 5 cycles | worst 5 cycles in every bench run, 4 in the claim bench | the same RTL |
-| Size | about 36,000 cells | 48,913 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,809 in the late kit's synthesis |
+| Size | about 36,000 cells | 48,913 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,917 in the late kit's synthesis |
 | Starting utilization | 45%, 3:2 outline | 44.98%, core 3038.76 um by 2026.40 um, die 6,265,321 um2 (locked goal at most 6,348,000) | outline and pins frozen |
 | Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database, with its self-test | frozen |
-| Layers | signals met1 to met4, grid met4 and met5 | routing check clean | LATE_ROUTING |
-| IR drop | 3% per rail, each SRAM at 6 mW | 0.37% (6.67 mV on VPWR) at 147.0 mW | LATE_IR |
+| Layers | signals met1 to met4, grid met4 and met5 | routing check clean | routing check clean, SRAMs in the base's places |
+| IR drop | 3% per rail, each SRAM at 6 mW | 0.37% (6.67 mV on VPWR) at 147.0 mW | 0.34% (6.04 mV on VPWR) at 150.3 mW |
 
 ## Status
 
@@ -35,7 +35,7 @@ In T16 these groups passed: lock, design, size, structure, equivalence, bench, c
 
 Open:
 - Nothing is signed off. T16's misses stand in `signoff/pending` with their figures and causes. Setup misses by 0.501 ns on the receive claim path. Each closure run has put a different path of the receive or transmit window on top (T11: -0.214 ns, T12: -0.365 ns, T16: -0.501 ns), and the ECO round's estimate before its reroute was 0.3 to 0.6 ns better than sign-off in T12 to T16, since design repair with margins now reroutes about 7,800 nets. The worst capacitance is a port register at the south pin edge whose net also carries the scan chain 720 um into the band. One antenna net is left after three passes.
-- LATE_OPEN
+- The late kit is not signed off either. L4 ran the late kit ECO on T15's final database (`make late-kit late-eco late-gds late-check`), and L5 is the late configuration's sign-off run on it, with `--record`: SIGNOFF FAIL, 28 groups passed, slack and electrical failed (their rows are now pending). Every banned cell is replaced, and the frozen pins and outline, the SRAM places, equivalence with the late kit's own synthesis, DRC, LVS, antennas and hold pass. The first round's reroute detoured one acknowledgment output net in the 20 um strip below a receive bank to 0.79 pF, and the second round only resized its driver. The strips also hold the base's worst load: keeping logic out of them is the next floorplan change, and it needs a whole run.
 - `signoff run --release` ran on the base (T17) RELEASE_RESULT. Release 1.0 is not made, since neither configuration is signed off.
 - Global routing still ends with overflow (60 in T12, 84 in T13), almost all one wire each into the south banks' data pins.
 - The clock tree is 4.7 to 5.4 ns deep at ss (T13, T12), with three to six `clkbuf_16` ahead of the register tree that balance it against the SRAM branches. The plan for 3 ns or less is written in `doc/physical.rst` and not built.
