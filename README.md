@@ -8,7 +8,7 @@ The picture is metal 1 to 5 of the final GDS of run T15 (the ECO round of commit
 
 ## Targets and results
 
-Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. T15 is what `make gds FLOW_THREADS=6` builds from this repository's RTL and flow, since the commits after 4461781 change only the late kit's part, the records and the documents. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The late kit's column comes from L5, the late configuration's sign-off run on L4, the late kit ECO of T15, whose figures are in the same file under `lag_late`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. `make signoff` was not run as one command for these figures: its parts ran as separate makes side by side in the clean clone of ce8d7fe (the ECO round on T13's routes, the sign-off, the own checks, the hand-off views and the late chain). T15 is what `make gds FLOW_THREADS=6` builds from this repository's RTL and flow, since the commits after 4461781 change only the late kit's part, the records and the documents. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The late kit's column comes from L5, the late configuration's sign-off run on L4, the late kit ECO of T15, whose figures are in the same file under `lag_late`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Base (T16) | Late kit (L5 on L4) |
 |---|---|---|---|
@@ -34,7 +34,7 @@ Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface
 In T16 these groups passed: lock, design, size, structure, equivalence, bench, crossings, placement, coverage, grid, parasitics, corners, power, macros, clocks, constrained, sdc, exceptions, the gate-level bench, IR drop, the comparison with the RTL, routing, LVS, mutants, DRC and goals. The own checks ran on T15's final database after it and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 768 flops, at least 832 bits through each, every flop as in the chain report), the domain check (15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench and the acknowledgment latency (5 cycles at worst). `make handoff` wrote the base views.
 
 Open:
-- Nothing is signed off. T16's misses stand in `signoff/pending` with their figures and causes. Setup misses by 0.501 ns on the receive claim path. Each closure run has put a different path of the receive or transmit window on top (T11: -0.214 ns, T12: -0.365 ns, T16: -0.501 ns), and the ECO round's estimate before its reroute was 0.3 to 0.6 ns better than sign-off in T12 to T16, since design repair with margins now reroutes about 7,800 nets. The worst capacitance is a port register at the south pin edge whose net also carries the scan chain 720 um into the band. One antenna net is left after three passes.
+- Nothing is signed off. T16's misses stand in `signoff/pending` with their figures and causes. Setup misses by 0.501 ns on the receive claim path. Each closure run has put a different path of the receive or transmit window on top (T11: -0.214 ns, T12: -0.365 ns, T16: -0.501 ns), and the ECO round's estimate before its reroute was 0.4 to 0.6 ns better than sign-off in T12 to T16, since design repair with margins now reroutes about 7,800 nets. The worst capacitance is a port register at the south pin edge whose net also carries the scan chain 720 um into the band. One antenna net is left after three passes. Setup, slew and capacitance, and antennas have each missed three different attempts (the registered claim select with area-first mapping and antenna repair on the global routes in T10, the ECO's repair margins in T12, the second copy of the acknowledgment base with the test inputs released for repair in T15), so they stay pending with these figures and causes.
 - The late kit is not signed off either. L4 ran the late kit ECO on T15's final database (`make late-kit late-eco late-gds late-check`), and L5 is the late configuration's sign-off run on it, with `--record`: SIGNOFF FAIL, 28 groups passed, slack and electrical failed (their rows are now pending). Every banned cell is replaced, and the frozen pins and outline, the SRAM places, equivalence with the late kit's own synthesis, DRC, LVS, antennas and hold pass. The first round's reroute detoured one acknowledgment output net in the 20 um strip below a receive bank to 0.79 pF, and the second round only resized its driver. The strips also hold the base's worst load: keeping logic out of them is the next floorplan change, and it needs a whole run.
 - `signoff run --release` ran on the base (T17) RELEASE_RESULT. Release 1.0 is not made, since neither configuration is signed off.
 - Global routing still ends with overflow (60 in T12, 84 in T13), almost all one wire each into the south banks' data pins.
