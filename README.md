@@ -36,7 +36,7 @@ In T16 these groups passed: lock, design, size, structure, equivalence, bench, c
 Open:
 - Nothing is signed off. T16's misses stand in `signoff/pending` with their figures and causes. Setup misses by 0.501 ns on the receive claim path. Each closure run has put a different path of the receive or transmit window on top (T11: -0.214 ns, T12: -0.365 ns, T16: -0.501 ns), and the ECO round's estimate before its reroute was 0.4 to 0.6 ns better than sign-off in T12 to T16, since design repair with margins now reroutes about 7,800 nets. The worst capacitance is a port register at the south pin edge whose net also carries the scan chain 720 um into the band. One antenna net is left after three passes. Setup, slew and capacitance, and antennas have each missed three different attempts (the registered claim select with area-first mapping and antenna repair on the global routes in T10, the ECO's repair margins in T12, the second copy of the acknowledgment base with the test inputs released for repair in T15), so they stay pending with these figures and causes.
 - The late kit is not signed off either. L4 ran the late kit ECO on T15's final database (`make late-kit late-eco late-gds late-check`), and L5 is the late configuration's sign-off run on it, with `--record`: SIGNOFF FAIL, 28 groups passed, slack and electrical failed (their rows are now pending). Every banned cell is replaced, and the frozen pins and outline, the SRAM places, equivalence with the late kit's own synthesis, DRC, LVS, antennas and hold pass. The first round's reroute detoured one acknowledgment output net in the 20 um strip below a receive bank to 0.79 pF, and the second round only resized its driver. The strips also hold the base's worst load: keeping logic out of them is the next floorplan change, and it needs a whole run.
-- `signoff run --release` ran on the base (T17) RELEASE_RESULT. Release 1.0 is not made, since neither configuration is signed off.
+- `signoff run --release` ran on both configurations. The base (T17) gave SIGNOFF FAIL with 27 groups passed, failing antenna, slack and electrical, which a release does not admit as open. The late configuration (L6) gave SIGNOFF FAIL with 29 groups passed, failing slack and electrical. In both runs the record group passed, within 2% of the recorded figures. Release 1.0 is not made, since neither configuration is signed off.
 - Global routing still ends with overflow (60 in T12, 84 in T13), almost all one wire each into the south banks' data pins.
 - The clock tree is 4.7 to 5.4 ns deep at ss (T13, T12), with three to six `clkbuf_16` ahead of the register tree that balance it against the SRAM branches. The plan for 3 ns or less is written in `doc/physical.rst` and not built.
 - The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
