@@ -295,12 +295,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair leaves the paths from the scan inputs to the chains' first
 # flops short (T10: -0.11 ns at ff after repair), as at the clock tree.
-# The delay cells aim 50 ps past zero through a larger hold uncertainty,
-# since sign-off read 20 ps less than this extraction on such a path
-# (T12: -0.020 ns from scan_in[2] to u_tx_window/port_base_reg[14]/SCD).
-set_clock_uncertainty -hold 0.1 [get_clocks {clk pclk}]
-puts "eco: [delay_hold_endpoints ${tag}_hold_delay 0] hold delay cells"
-set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+# The delay cells aim 50 ps past zero, since sign-off read 20 ps less than
+# this extraction on such a path (T12: -0.020 ns from scan_in[2] to
+# u_tx_window/port_base_reg[14]/SCD).
+puts "eco: [delay_hold_endpoints ${tag}_hold_delay 0 0.05] hold delay cells"
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing ${output}_repair
 

@@ -171,15 +171,15 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
 
-# One delay cell in front of every endpoint that still misses hold, a round
-# at a time, at most three rounds. Returns the number of cells. On extracted
-# parasitics the estimate is not redone, since it would replace them; the
-# resizer estimates the new nets itself.
-proc delay_hold_endpoints {prefix {estimate 1}} {
+# One delay cell in front of every endpoint whose hold slack is at or below
+# the target, a round at a time, at most three rounds. Returns the number of
+# cells. On extracted parasitics the estimate is not redone, since it would
+# replace them; the resizer estimates the new nets itself.
+proc delay_hold_endpoints {prefix {estimate 1} {target 0}} {
   global hold_delay_cell
   set count 0
   for {set round 0} {$round < 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max 0 \
+    set ends [find_timing_paths -path_delay min -slack_max $target \
       -group_path_count 1000 -endpoint_path_count 1]
     if {![llength $ends]} break
     foreach end $ends {
