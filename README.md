@@ -8,7 +8,7 @@ The picture is metal 1 to 5 of the final GDS of run T15 (the ECO round of commit
 
 ## Targets and results
 
-Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. `make signoff` was not run as one command for these figures: its parts ran as separate makes side by side in the clean clone of ce8d7fe (the ECO round on T13's routes, the sign-off, the own checks, the hand-off views and the late chain). T15 is what `make gds FLOW_THREADS=6` builds from this repository's RTL and flow, since the commits after 4461781 change only the late kit's part, the records and the documents. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The late kit's column comes from L5, the late configuration's sign-off run on L4, the late kit ECO of T15, whose figures are in the same file under `lag_late`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Nothing is signed off. The base figures come from T16, the whole sign-off run (`signoff run` with every group, both modes, three corners, `--record`) on T15's final database, whose verdict was SIGNOFF OPEN: 26 groups passed, and antenna, slack and electrical are open on the pending list. `make signoff` was not run as one command for these figures: its parts ran as separate makes side by side in the clean clone of ce8d7fe (the ECO round on T13's routes, the sign-off, the own checks, the hand-off views and the late chain). T15 is what `make gds FLOW_THREADS=6` built from the RTL and flow of 4461781. After it, the commits change the late kit's part, the records and the documents, and 23eefaa gives the hold delay-cell loop its target slack as an argument in place of a raised hold uncertainty, which selects the same endpoints but has not run in a whole flow. Its figures are in `runs/signoff.csv`, the worst paths of each mode in `runs/t16_*.txt`, and the runs in `runs/runs.rst`. The late kit's column comes from L5, the late configuration's sign-off run on L4, the late kit ECO of T15, whose figures are in the same file under `lag_late`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Base (T16) | Late kit (L5 on L4) |
 |---|---|---|---|
