@@ -116,7 +116,12 @@ estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.txt
 
 # repair
+# The test inputs are released for design repair, since held at 0 their
+# nets carry no edge and the scan enable kept a 2.02 ns slew until the ECO
+# (T12).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement

@@ -64,6 +64,26 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 global_connect
 
+# Tie cells whose centre lies in an edge strip join its region's group, so
+# that the placers keep them there and every other cell out.
+set strip_group [$block findGroup edge_strip_cells]
+set strip_boxes [[$strip_group getRegion] getBoundaries]
+set strip_ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach strip $strip_boxes {
+    if {$x > [$strip xMin] && $x < [$strip xMax] && $y > [$strip yMin] && $y < [$strip yMax]} {
+      $strip_group addInst $inst
+      incr strip_ties
+      break
+    }
+  }
+}
+puts "place: $strip_ties tie cells in the edge strips"
+
 # checks
 tee -variable setup_log {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
