@@ -64,13 +64,25 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 global_connect
 
-# Tie cells whose centre lies in an edge strip join its region's group, so
-# that the placers keep them there and every other cell out.
+# The ties of macro pins that lie in an edge strip join its region's group,
+# so that the placers keep them there and every other cell out. Other ties
+# sit at the core's corner until placement, beside their unplaced loads.
 set strip_group [$block findGroup edge_strip_cells]
 set strip_boxes [[$strip_group getRegion] getBoundaries]
 set strip_ties 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+  set macro_loads 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![[[$load getInst] getMaster] isBlock]} {
+        set macro_loads 0
+      }
+    }
+  }
+  if {!$macro_loads} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
