@@ -102,7 +102,9 @@ foreach row {north south} {
 # exclusive region that holds only the port-1 tie cells. Left open, they
 # drew the receive window's acknowledgment output logic toward the south
 # pins (110 cells under u_rx_arb1 to u_rx_arb3 in T13), whose routes then
-# ran around the macros (T16: 658 fF on an ack_out_bitmap register).
+# ran around the macros (T16: 658 fF on an ack_out_bitmap register). The
+# strips beside the outer macros stay open, since the clock-tree stage puts
+# delay cells at the clock pins on those edges.
 set strip_region [odb::dbRegion_create $block edge_strips]
 $strip_region setRegionType EXCLUSIVE
 odb::dbGroup_create $strip_region edge_strip_cells
@@ -111,23 +113,10 @@ foreach row {north south} {
     lassign [dict get $macro_boxes $row $column] x1 y1 x2 y2
     set left [expr {$column == 0 ? $core_lx : $x1 - $macro_halo}]
     set right [expr {$column == 3 ? $core_ux : $x2 + $macro_halo}]
-    set boxes {}
-    if {$row eq "south"} {
-      lappend boxes [list $left $core_ly $right $y1]
-    } else {
-      lappend boxes [list $left $y2 $right $core_uy]
-    }
-    if {$column == 0} {
-      lappend boxes [list $core_lx $y1 $x1 $y2]
-    }
-    if {$column == 3} {
-      lappend boxes [list $x2 $y1 $core_ux $y2]
-    }
-    foreach box $boxes {
-      lassign $box bx1 by1 bx2 by2
-      odb::dbBox_create $strip_region [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}] \
-        [expr {round($bx2 * $dbu)}] [expr {round($by2 * $dbu)}]
-    }
+    set bottom [expr {$row eq "south" ? $core_ly : $y2}]
+    set top [expr {$row eq "south" ? $y1 : $core_uy}]
+    odb::dbBox_create $strip_region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
   }
 }
 
