@@ -84,6 +84,8 @@ A row of four macros is 2732.4 um wide. A strip of at least 20 um of rows separa
 
 The macros' top edges lie 0.8 um above a multiple of 6.9 um in die coordinates. On this kit that alignment of the macro obstructions with the routing grid routed, where offsets of 2.5 um and 3.6 um overflowed, so each row is moved towards the band until its top edge is on it. Rows are cut 5 um around every macro (the halo), which keeps cells out of the pin escape. Soft placement blockages cover the six channels, which carry the south pins and the macros' side pins, so the global placer leaves them to the router and puts no logic cluster in their mouths.
 
+The strips behind the macros' outer long edges, from each macro's halo (or the core's corner for the outer macros) to the core edge, get soft blockages as well, so the global placer leaves them empty. The place stage then moves the tie cells of macro pins back to their pins before legalization, since the placer pushes them out of the blockages, and the legalizer puts the port-1 ties in the strip rows. Before these blockages the placer pulled the receive window's acknowledgment output logic towards the south pins into the strip under ``u_rx_arb1`` to ``u_rx_arb3`` (110 cells in T13). Their routes then ran around the macros, and they gave the base's worst capacitance (658 fF at an ``ack_out_bitmap`` register in T16) and the late kit's worst setup path (L5). An exclusive region over the strips kept the logic out as well, but the global placer then restarted from its first iterations and ended with 21% more half-perimeter wire length and 16% more global-route wire length (T20, stopped after global routing). The strips beside the outer macros' short edges stay open.
+
 Centre band
 ~~~~~~~~~~~
 

@@ -98,16 +98,12 @@ foreach row {north south} {
 }
 
 # edge strips
-# The strips between the macros' outer edges and the core edge are an
-# exclusive region that holds only the port-1 tie cells. Left open, they
-# drew the receive window's acknowledgment output logic toward the south
-# pins (110 cells under u_rx_arb1 to u_rx_arb3 in T13), whose routes then
-# ran around the macros (T16: 658 fF on an ack_out_bitmap register). The
-# strips beside the outer macros stay open, since the clock-tree stage puts
-# delay cells at the clock pins on those edges.
-set strip_region [odb::dbRegion_create $block edge_strips]
-$strip_region setRegionType EXCLUSIVE
-odb::dbGroup_create $strip_region edge_strip_cells
+# The strips between the macros' outer long edges and the core edge get
+# soft blockages too, so the global placer leaves them to the port-1 tie
+# cells. Left open, they drew the receive window's acknowledgment output
+# logic toward the south pins (110 cells under u_rx_arb1 to u_rx_arb3 in
+# T13), whose routes then ran around the macros (T16: 658 fF on an
+# ack_out_bitmap register).
 foreach row {north south} {
   for {set column 0} {$column < 4} {incr column} {
     lassign [dict get $macro_boxes $row $column] x1 y1 x2 y2
@@ -115,8 +111,10 @@ foreach row {north south} {
     set right [expr {$column == 3 ? $core_ux : $x2 + $macro_halo}]
     set bottom [expr {$row eq "south" ? $core_ly : $y2}]
     set top [expr {$row eq "south" ? $y1 : $core_uy}]
-    odb::dbBox_create $strip_region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
   }
 }
 

@@ -57,54 +57,11 @@ foreach inst [$block getInsts] {
 puts "place: $swapped flops replaced by scan flops"
 
 # tie cells
-# One tie cell for each tied pin, placed beside it, so the macros' port-1
-# ties stay in the strips next to them.
+# One tie cell for each tied pin, placed beside it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 global_connect
-
-# The ties of macro pins on an edge strip's side join its region's group,
-# so that the placers keep them there and every other cell out. A tie is
-# judged by its pins, since repair puts it across the macro's edge.
-set strip_group [$block findGroup edge_strip_cells]
-set strip_boxes [[$strip_group getRegion] getBoundaries]
-set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-proc in_strip {iterm} {
-  global strip_boxes reach
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} { return 0 }
-  foreach box $strip_boxes {
-    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach &&
-        $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-set strip_ties 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-  set strip_loads 0
-  set other_loads 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      if {[[[$load getInst] getMaster] isBlock] && [in_strip $load]} {
-        incr strip_loads
-      } else {
-        incr other_loads
-      }
-    }
-  }
-  if {$strip_loads && !$other_loads} {
-    $strip_group addInst $inst
-    incr strip_ties
-  }
-}
-puts "place: $strip_ties tie cells in the edge strips"
 
 # checks
 tee -variable setup_log {
