@@ -289,6 +289,18 @@ puts "eco: [dict size $long_nets] nets over their limits, $long_buffers buffers 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Repair times every net that it changes on a placement estimate, which can
+# be half the routed load on a long net (T15: 0.19 against 0.39 pF on
+# net3175), so the round's -0.058 ns came to -0.501 ns at sign-off. The
+# extraction is read again, so that every net that kept its name times on
+# its routed wires, and the drivers are sized once more on it. On T15's
+# routes this took the worst path from -0.73 to -0.43 ns on the extracted
+# wires. The pass only sizes and swaps pins, since buffer removal crashed
+# the resizer on re-read parasitics and buffering stopped it (RSZ-0074).
+read_spef -corner $setup_corner $build/${spef}_max.spef
+report_stage_timing ${output}_reread
+repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 unset_dont_use $weak_buffers
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
