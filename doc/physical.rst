@@ -84,7 +84,7 @@ A row of four macros is 2732.4 um wide. A strip of at least 20 um of rows separa
 
 The macros' top edges lie 0.8 um above a multiple of 6.9 um in die coordinates. On this kit that alignment of the macro obstructions with the routing grid routed, where offsets of 2.5 um and 3.6 um overflowed, so each row is moved towards the band until its top edge is on it. Rows are cut 5 um around every macro (the halo), which keeps cells out of the pin escape. Soft placement blockages cover the six channels, which carry the south pins and the macros' side pins, so the global placer leaves them to the router and puts no logic cluster in their mouths.
 
-The strips behind the macros' outer long edges, from each macro's halo (or the core's corner for the outer macros) to the core edge, get soft blockages as well, so the global placer leaves them empty. The place stage then moves the tie cells of macro pins back to their pins before legalization, since the placer pushes them out of the blockages, and the legalizer puts the port-1 ties in the strip rows. Before these blockages the placer pulled the receive window's acknowledgment output logic towards the south pins into the strip under ``u_rx_arb1`` to ``u_rx_arb3`` (110 cells in T13). Their routes then ran around the macros, and they gave the base's worst capacitance (658 fF at an ``ack_out_bitmap`` register in T16) and the late kit's worst setup path (L5). An exclusive region over the strips kept the logic out as well, but the global placer then restarted from its first iterations and ended with 21% more half-perimeter wire length and 16% more global-route wire length (T20, stopped after global routing). The strips beside the outer macros' short edges stay open.
+The strips behind the macros' outer long edges, from each macro's halo (or the core's corner for the outer macros) to the core edge, get soft blockages as well, so the global placer leaves them empty. The place stage then moves the tie cells of macro pins back to their pins before legalization, since the placer pushes them out of the blockages, and the legalizer puts the port-1 ties in the strip rows. Before these blockages the placer pulled the receive window's acknowledgment output logic towards the south pins into the strip under ``u_rx_arb1`` to ``u_rx_arb3`` (110 cells in T13). Their routes then ran around the macros, and they gave the base's worst capacitance (658 fF at an ``ack_out_bitmap`` register in T16) and the late kit's worst setup path (L5). An exclusive region over the strips kept the logic out as well, but the global placer then restarted from its first iterations and ended with 21% more half-perimeter wire length and 16% more global-route wire length (T18, stopped after global routing). The strips beside the outer macros' short edges stay open.
 
 Centre band
 ~~~~~~~~~~~
@@ -383,7 +383,7 @@ Clock trees
 
 The tool balances each clock gate's clock pin as a sink and leaves out the subtree behind it, so the gated registers arrive early. The stage then finds, for each gate, the mean late arrival of its registers, and puts a ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s15_1`` in front of the gate's clock pin when the registers are early against the free flops by at least 0.8 of that cell's delay, in two rounds. A free register that is still more than 0.42 ns early gets a delay cell of its own. This keeps the registers on port paths within the sign-off bar of 500 ps about their mean.
 
-Once the trees exist, ``clock_tree_built`` is set and the SDC is read again, so the port budgets count from the mean arrival of the tree. Repair then runs with all three corners loaded: ``repair_design``, setup repair to a margin of 0.3 ns, legalization and hold repair to a margin of 0.1 ns. The margins cover what routing takes back: the ECO's reroute and diodes took 0.21 ns of setup in E10, and hold ended at +0.3 ps at ff with the earlier margin of 0.05 ns (T8). ``scan_en`` is released for hold repair, so that the scan paths, which are timed only in mode shift, get their hold buffers too. Hold repair leaves the paths from the scan inputs short. Their setup slack is small, because the SCD setup time is 0.8 ns at ss, so the stage puts one ``dlygate4sd1_1`` at a time in front of each such endpoint, at most three rounds, until it meets hold without the margin.
+Once the trees exist, ``clock_tree_built`` is set and the SDC is read again, so the port budgets count from the mean arrival of the tree. Repair then runs with all three corners loaded: ``repair_design`` with ``scan_en`` and ``test_mode`` released from case analysis (held at 0, their nets carry no edge, and the scan enable kept a 2.02 ns slew until the ECO in T12), setup repair to a margin of 0.3 ns, legalization and hold repair to a margin of 0.1 ns. The margins cover what routing takes back: the ECO's reroute and diodes took 0.21 ns of setup in E10, and hold ended at +0.3 ps at ff with the earlier margin of 0.05 ns (T8). ``scan_en`` is released for hold repair, so that the scan paths, which are timed only in mode shift, get their hold buffers too. Hold repair leaves the paths from the scan inputs short. Their setup slack is small, because the SCD setup time is 0.8 ns at ss, so the stage puts one ``dlygate4sd1_1`` at a time in front of each such endpoint, at most three rounds, until it meets hold without the margin.
 
 The ``clk`` tree is deep. In T10 the registers arrive 5.41 ns after the clock edge at ss on average, with a spread of 1.29 ns, and in S1 4.84 ns. Three parts make most of it, as T5's worst path shows: the input net from the south pin to the root buffer (208 fF, 0.67 ns at the port with the ``buf_4`` drive of the constraints), three ``clkbuf_16`` delay buffers (0.9 ns) that the tool puts ahead of the register tree's root to match the tree of the clock gates and SRAM pins, and seven ``clkbuf_16`` levels below it. A shorter tree loses less to the 5% derate on the parts of the clock paths that launch and capture do not share, and it draws less power. The plan for 3 ns or less at ss is a ``clkbuf_16`` placed in the mouth of the centre channel as the root, so that the pin drives only a short stub, the gated and SRAM branches balanced against the free registers by the stage's own delay cells at the gates rather than by delay buffers at the register root (the tool's delay buffers off), and clusters sized so that five levels of ``clkbuf_16`` and ``clkbuf_8`` reach every sink, with the port registers kept within the 500 ps bar. None of this is built yet, and the figures above are those of the current tree.
 
@@ -406,7 +406,7 @@ ECO
 
 ``flow/eco.tcl`` works on the routed database. The rows between the outer macros' halos and the core edge are shorter than the tap distance, so ``tapcell`` leaves them without a tap, and the stage puts a tap in the free site nearest the middle of every row that has none. It reads the parasitics of the three corners, which the extract stage wrote with the kit's rules of their RC corners (``rules.openrcx.sky130A.max.calibre``, ``nom`` and ``min``). The extraction has a stage of its own because the extractor re-encodes the wires that it reads, and a router given those wires found over a million violations. The placement estimate is made before the extracted parasitics are read, only so that repair estimates the wires of the nets it changes from their Steiner trees; without it they count as no wire at all. The tree's non-default rules come off every net before the incremental global route, since under congestion the router dropped them from clock nets and then stopped on a heap underflow (GRT-0183). The tree builder hung some registers on inner nets of the tree, whose wires run to the next level's buffers hundreds of microns away, and the register clock pins of each net whose edge is slower than 130 ps at tt get a ``clkbuf_16`` that drives only them, one for each group of pins within 100 um of each other. A single buffer between two port registers 440 um apart left 287.74 ps at sign-off (T11).
 
-The stage then repairs slew and capacitance with ``buf_1`` and ``clkbuf_1`` kept out, since a new net's route under congestion can run several times its estimate. Repair aims 30% below the slew limit and 20% below the capacitance limits, and ``scan_en`` and ``test_mode`` are released from case analysis while it runs, since a net held constant carries no edge for it (T12: 2.02 ns on the scan enable). Repair judges every net by an estimate, so a net whose route detoured far from its pins keeps its slew (in R4 one net joined pins 974 um apart with 3,542 um of route). Each net still over a limit on the extracted wires gets a ``buf_8``, or a ``buf_16`` for more than four loads, halfway between its driver and the centre of its loads, or beside its driver when that is an SRAM, and a net whose loads lie within 150 um gets its driver's strongest size instead. Setup and hold repair follow, hold with ``scan_en`` released so that the scan paths are covered, and delay cells go in front of any endpoint still short, aiming 50 ps past zero (T12 read -0.020 ns at sign-off where the round's own extraction read zero). New cells and nets are named after the round's input database with a letter first. The new and resized cells are legalized with every other cell held in place. Some cells break the nitride poly cut spacing (``npc.2``, 0.27 um) where they abut, as ``o21ai_0`` does to the left of ``and2_0`` by a notch of 0.16 um (T11's four findings). ``scripts/npc_pairs.py`` lists every such pair of the kit's layouts (174 pairs), and the left cell of each pair found in a row moves with a site of padding on its right, every other cell held. The wires of every net on a new, resized or moved cell are removed and routed again, globally and in detail. So are the wires of every net whose stored wire has an extended end point, because a router that reads such a wire back from the database has taken it for a diagonal segment (DRT-1010) or found no access point on a pin of its net (DRT-1231). In the same session ``repair_antennas`` then puts diodes on the nets over the antenna ratio and the router mends what changed, three times at most. A router started afresh on that database met DRT-1231 on the nets above, so the repair stays in the router's session. The antenna repair's legalizer does not keep the tie cells' padding, so the diodes are legalized once more with every other cell held, and the nets of any that moved lose their wires and are routed again inside an incremental global route. Left to the router alone, two such diodes stayed open (E10). ``reports/6_1_eco_drc.rpt`` lists what the router leaves, ``reports/6_1_eco_antennas.txt`` the antennas, and the round writes ``6_1_eco.odb``. Setup is repaired to a margin of 0.1 ns, so that the reroute and its diodes leave it positive. The round runs once. A second round on its own extraction (E10) reran the reroute and the antenna passes and took back 0.21 ns of the setup that it had repaired. With the repair margins the round routes about 7,800 nets again (T12, T15), against 2,952 without them (T10), and sign-off then read setup 0.4 to 0.5 ns worse than the round's estimate.
+The stage then repairs slew and capacitance with ``buf_1`` and ``clkbuf_1`` kept out, since a new net's route under congestion can run several times its estimate. Repair aims 30% below the slew limit and 20% below the capacitance limits, and ``scan_en`` and ``test_mode`` are released from case analysis while it runs, since a net held constant carries no edge for it (T12: 2.02 ns on the scan enable). Repair judges every net by an estimate, so a net whose route detoured far from its pins keeps its slew (in R4 one net joined pins 974 um apart with 3,542 um of route). Each net still over a limit on the extracted wires gets a ``buf_8``, or a ``buf_16`` for more than four loads, halfway between its driver and the centre of its loads, or beside its driver when that is an SRAM, and a net whose loads lie within 150 um gets its driver's strongest size instead. Setup repair follows. Repair times every net that it changes on a placement estimate, and on a long net of the windows that estimate can be half the routed load (0.19 against 0.39 pF on ``net3175`` of T15). The extraction is therefore read again after setup repair, so that every net that kept its name times on its routed wires, and the drivers are sized once more on it, with pin swaps but no buffering. On T15's routes (E11) the worst path read 0.00 ns after repair but -0.73 ns on the extraction read again, and the sizing pass took it to -0.43 ns and the total from -28.8 to -10.6 ns. Buffer removal crashed the resizer on the re-read parasitics, and buffering stopped it on a net whose global route it could not rebuild (RSZ-0074), so the pass only sizes. Hold repair follows, with ``scan_en`` released so that the scan paths are covered, and delay cells go in front of any endpoint still short, aiming 50 ps past zero (T12 read -0.020 ns at sign-off where the round's own extraction read zero). New cells and nets are named after the round's input database with a letter first. The new and resized cells are legalized with every other cell held in place. Some cells break the nitride poly cut spacing (``npc.2``, 0.27 um) where they abut, as ``o21ai_0`` does to the left of ``and2_0`` by a notch of 0.16 um (T11's four findings). ``scripts/npc_pairs.py`` lists every such pair of the kit's layouts (174 pairs), and the left cell of each pair found in a row moves with a site of padding on its right, every other cell held. The wires of every net on a new, resized or moved cell are removed and routed again, globally and in detail. So are the wires of every net whose stored wire has an extended end point, because a router that reads such a wire back from the database has taken it for a diagonal segment (DRT-1010) or found no access point on a pin of its net (DRT-1231). In the same session ``repair_antennas`` then puts diodes on the nets over the antenna ratio and the router mends what changed, three times at most. A router started afresh on that database met DRT-1231 on the nets above, so the repair stays in the router's session. The antenna repair's legalizer does not keep the tie cells' padding, so the diodes are legalized once more with every other cell held, and the nets of any that moved lose their wires and are routed again inside an incremental global route. Left to the router alone, two such diodes stayed open (E10). ``reports/6_1_eco_drc.rpt`` lists what the router leaves, ``reports/6_1_eco_antennas.txt`` the antennas, and the round writes ``6_1_eco.odb``. Setup is repaired to a margin of 0.1 ns, so that the reroute and its diodes leave it positive. The round runs once. A second round on its own extraction (E10) reran the reroute and the antenna passes and took back 0.21 ns of the setup that it had repaired. With the repair margins the round routes about 7,800 nets again (T12, T15), against 2,952 without them (T10), and sign-off then read setup 0.4 to 0.5 ns worse than the round's estimate. The nets that the round rerouted kept their extracted load within a few percent (``net3175``: 0.388 pF before the round, 0.395 pF after it), so most of that difference lay in the estimate of the changed nets and not in the reroute.
 
 ``flow/finish.tcl`` reports the antennas of the round's database. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
 
