@@ -225,67 +225,72 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # at ss. Every net still over a slew or capacitance limit on the extracted
 # wires gets a buffer halfway to its loads, or near its driver when that
 # is a macro. A net whose loads are near gets its driver's strongest size.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
-set long_nets [dict create]
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violators] {
-  set net [get_nets -of_objects [get_pins $name]]
-  set db_net [sta::sta_to_db_net $net]
-  if {![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] == 0} {
-    dict set long_nets [get_full_name $net] $net
+proc repair_long_nets {label {keep ""}} {
+  global tag long_buffers long_resized
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set long_nets [dict create]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    set db_net [sta::sta_to_db_net $net]
+    if {![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] == 0 &&
+        ($keep eq "" || [$keep $db_net])} {
+      dict set long_nets [get_full_name $net] $net
+    }
   }
+  dict for {name net} $long_nets {
+    set driver [lindex [sta::net_driver_pins $net] 0]
+    set loads [sta::net_load_pins $net]
+    if {$driver eq "" || [llength $loads] == 0} continue
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[string match eco_*_clkpin_* [$driver_inst getName]]} continue
+    lassign [sta::pin_location $driver] x0 y0
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+      lassign [sta::pin_location $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) * 1e6}]
+    set macro_driver [[$driver_inst getMaster] isBlock]
+    if {$distance < 150 && !$macro_driver} {
+      set master [$driver_inst getMaster]
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)[0-9]+$} [$master getName] -> family]} continue
+      set strongest $master
+      set strongest_drive 0
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> drive] && $drive > $strongest_drive} {
+            set strongest $candidate
+            set strongest_drive $drive
+          }
+        }
+      }
+      if {$strongest ne $master} {
+        $driver_inst swapMaster $strongest
+        incr long_resized
+      }
+      continue
+    }
+    if {$macro_driver} {
+      set location [list [expr {$x0 * 1e6}] [expr {$y0 * 1e6}]]
+    } else {
+      set location [list [expr {($x0 + $x1) / 2 * 1e6}] [expr {($y0 + $y1) / 2 * 1e6}]]
+    }
+    set cell [expr {[llength $loads] > 4 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+      -buffer_name ${tag}_long_$long_buffers -net_name ${tag}_long_net_$long_buffers
+    incr long_buffers
+  }
+  puts "eco: $label: [dict size $long_nets] nets over their limits, $long_buffers buffers inserted, $long_resized drivers resized"
 }
 set long_buffers 0
 set long_resized 0
-dict for {name net} $long_nets {
-  set driver [lindex [sta::net_driver_pins $net] 0]
-  set loads [sta::net_load_pins $net]
-  if {$driver eq "" || [llength $loads] == 0} continue
-  set driver_inst [[sta::sta_to_db_pin $driver] getInst]
-  if {[string match eco_*_clkpin_* [$driver_inst getName]]} continue
-  lassign [sta::pin_location $driver] x0 y0
-  set xs {}
-  set ys {}
-  foreach pin $loads {
-    lassign [sta::pin_location $pin] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) * 1e6}]
-  set macro_driver [[$driver_inst getMaster] isBlock]
-  if {$distance < 150 && !$macro_driver} {
-    set master [$driver_inst getMaster]
-    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+_)[0-9]+$} [$master getName] -> family]} continue
-    set strongest $master
-    set strongest_drive 0
-    foreach lib [[ord::get_db] getLibs] {
-      foreach candidate [$lib getMasters] {
-        if {[regexp "^${family}(\[0-9\]+)\$" [$candidate getName] -> drive] && $drive > $strongest_drive} {
-          set strongest $candidate
-          set strongest_drive $drive
-        }
-      }
-    }
-    if {$strongest ne $master} {
-      $driver_inst swapMaster $strongest
-      incr long_resized
-    }
-    continue
-  }
-  if {$macro_driver} {
-    set location [list [expr {$x0 * 1e6}] [expr {$y0 * 1e6}]]
-  } else {
-    set location [list [expr {($x0 + $x1) / 2 * 1e6}] [expr {($y0 + $y1) / 2 * 1e6}]]
-  }
-  set cell [expr {[llength $loads] > 4 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
-  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
-    -buffer_name ${tag}_long_$long_buffers -net_name ${tag}_long_net_$long_buffers
-  incr long_buffers
-}
-puts "eco: [dict size $long_nets] nets over their limits, $long_buffers buffers inserted, $long_resized drivers resized"
+repair_long_nets design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -294,12 +299,27 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # be half the routed load on a long net (T15: 0.19 against 0.39 pF on
 # net3175), so the round's -0.058 ns came to -0.501 ns at sign-off. The
 # extraction is read again, so that every net that kept its name times on
-# its routed wires, and the drivers are sized once more on it. On T15's
-# routes this took the worst path from -0.73 to -0.43 ns on the extracted
-# wires. The pass only sizes and swaps pins, since buffer removal crashed
-# the resizer on re-read parasitics and buffering stopped it (RSZ-0074).
+# its routed wires. A net that kept its cells and is over a limit there
+# goes through the long-net step once more; a net that repair split still
+# carries its whole old load in the extraction and is left alone. The
+# drivers are then sized once more. On T15's routes this took the worst
+# path from -0.73 to -0.43 ns on the extracted wires. That pass only sizes
+# and swaps pins, since buffer removal crashed the resizer on re-read
+# parasitics and buffering stopped it (RSZ-0074).
 read_spef -corner $setup_corner $build/${spef}_max.spef
 report_stage_timing ${output}_reread
+proc kept_cells {net} {
+  global before
+  foreach iterm [$net getITerms] {
+    if {![dict exists $before [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_long_nets reread kept_cells
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap"
 unset_dont_use $weak_buffers
 unset_case_analysis [get_ports scan_en]
