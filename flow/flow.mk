@@ -1,5 +1,7 @@
 FLOW_THREADS ?= 4
-FLOW_TIMING_DRIVEN ?= 0
+# Timing-driven global placement (T20) ended global routing at -0.846 ns
+# and 53 overflows, against -0.901 ns and 107 without it (T19).
+FLOW_TIMING_DRIVEN ?= 1
 FLOW_BUILD ?= build/lag
 FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_SDC ?= constraints/func.sdc
