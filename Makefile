@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/lag.toml
 
 # checks run on every landing
 ci: function ci-flow check-floorplan check-floorplan-selftest xcheck xcheck-selftest early
+ci: FLOW_TIMING_DRIVEN := 0
 
 lock:
 	signoff lock

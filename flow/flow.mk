@@ -52,8 +52,10 @@ finish: $(FLOW_BUILD)/6_final.odb
 final-extract: $(FLOW_BUILD)/6_final_max.spef
 gds: $(FLOW_BUILD)/6_final.gds
 
-# CI places without timing-driven reweighting to stay within its time.
-ci-flow check-floorplan check-floorplan-selftest: FLOW_TIMING_DRIVEN := 0
+# CI places without timing-driven reweighting to stay within its time. The
+# floorplan check keeps the default, since on the final database an untimed
+# setting would make it place the design again.
+ci-flow: FLOW_TIMING_DRIVEN := 0
 
 # Each stage reruns when the content of its inputs changes. The digest file
 # of a stage is rewritten only when the digest differs, so its date moves
