@@ -11,13 +11,13 @@ The floorplan stage computes the outline from the synthesized netlist at 45% sta
 ==========================  ====================================================================
 Quantity                    Value
 ==========================  ====================================================================
-Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T15)
-Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T15)
+Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T20)
+Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T20)
 Starting utilization        44.98% (T13)
-Cell area, SRAMs included   3,173,625 um2 without fill (T15)
-Transmit banks              north row at y = 1599.06 um (T15)
-Receive banks               south row at y = 32.76 um (T15)
-Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T15)
+Cell area, SRAMs included   3,179,577 um2 without fill (T20)
+Transmit banks              north row at y = 1599.06 um (T20)
+Receive banks               south row at y = 32.76 um (T20)
+Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T20)
 ==========================  ====================================================================
 
 The locked goal holds the die area to at most 6,348,000 um2. The abstract obstructs nwell to met5 over the whole block, and the chip routes nothing over it.
@@ -25,7 +25,7 @@ The locked goal holds the die area to at most 6,348,000 um2. The abstract obstru
 Pins
 ----
 
-Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T15.
+Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T20.
 
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 Group               Ports                                           Edge   Layer  Span (um)             Pins  Pin centres (um)
@@ -50,8 +50,8 @@ Clocks and modes
 =====  ============  =============  =================  ================  ==========================================
 Clock  Period, func  Period, shift  Setup uncertainty  Hold uncertainty  Arrival at the registers at ss, tt, ff
 =====  ============  =============  =================  ================  ==========================================
-clk    12.8 ns       40 ns          0.4 ns             0.05 ns           4.73 ns at ss and 1.67 ns at ff (T13)
-pclk   20 ns         40 ns          0.6 ns             0.05 ns           1.33 ns at ss and 0.48 ns at ff (T13)
+clk    12.8 ns       40 ns          0.4 ns             0.05 ns           4.73 ns at ss and 1.68 ns at ff (T20)
+pclk   20 ns         40 ns          0.6 ns             0.05 ns           1.60 ns at ss and 0.56 ns at ff (T20)
 =====  ============  =============  =================  ================  ==========================================
 
 Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times above. The arrivals above are the means of the clock tree stage of T13, on placement parasitics, and the final database's tree differs from them by the ECO's clock-pin buffers. The sign-off check that holds the registers on port paths within 500 ps of that mean passed in T16.
@@ -125,6 +125,7 @@ hand estimate (Physical design, Power grid)       about 110 mW  5.6 mV (0.3%)
 sign-off, T7                                      144.4 mW      6.59 mV (0.37%)   6.09 mV (0.34%)
 sign-off, T8                                      144.3 mW      6.59 mV (0.37%)   not recorded
 sign-off, T16                                     147.0 mW      6.67 mV (0.37%)   6.41 mV (0.36%)
+sign-off, T22                                     145.6 mW      6.54 mV (0.36%)   6.42 mV (0.36%)
 ================================================  ============  ================  ================
 
 Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs.
@@ -141,7 +142,7 @@ Chains    Clock  Flops     Ports
 15        pclk   123       ``scan_in[15]``, ``scan_out[15]``
 ========  =====  ========  ========================================
 
-The lengths are those of the chain report of T15 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.280 ns at ss) and hold (+0.066 ns at ff) in T16, and the scan shift check passed all 16 chains on T15's final database.
+The lengths are those of the chain report of T20 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.280 ns at ss) and hold (+0.066 ns at ff) in T16, and the scan shift check passed all 16 chains on T15's final database.
 
 SRAM timing
 -----------
@@ -171,7 +172,7 @@ Item                                      Late kit against the installed kit
 met1 to met3 capacitance per unit length  +15% in the technology LEF, the extraction rules of all three RC corners and the wire estimate
 banned cells                              ``mux4``, ``a2111o``, ``a2111oi``, ``o2111a``, ``o2111ai`` and the 11 drive-1 scan flops, 27 cells in all
 resistance, other layers, SRAM views      unchanged
-banned instances in the base              12,002 in the final database of T15 (11,113 drive-1 scan flops, 776 ``mux4``, 113 four-input AND-OR cells)
+banned instances in the base              12,019 in the final database of T20 (11,130 drive-1 scan flops, 776 ``mux4``, 113 four-input AND-OR cells)
 ========================================  ==============================================================================
 
 The ECO (``eco/late.tcl``) works on a copy of the routed base database. It replaces each drive-1 scan flop with the drive-2 flop of the same function, which has the same pins and is one site wider. Each four-input AND-OR cell becomes the three-input cell of the same drive behind an ``or2`` or ``and2``, and each ``mux4`` becomes three ``mux2``. The ECO then repairs timing on the late extraction, legalizes the changed cells with the other cells held, and routes the changed nets again. A second round repeats the ECO of the flow with the late views. The late sign-off configuration keeps the same limits with pins, pin order and outline frozen, and a separate check holds the SRAM placement to that of the base. The late configuration reads the late kit's own synthesis of the same RTL as its reference, since the base's synthesized netlist holds cells that the late kit has no view of. The ECO ran on T15's final database as L4 and was signed off as L5 (Runs, Late kit ECO on T15). It is not signed off: one net of the acknowledgment output, detoured in the strip below a receive bank, leaves setup at about -9.8 ns.
@@ -196,11 +197,11 @@ File                                                  Contents
 Open items
 ----------
 
-* Nothing is signed off in either kit. The misses of T16 (base) and L5 (late kit) stand on the pending list with their figures.
-* Base setup in mode func at ss is -0.501 ns at 35 endpoints, TNS -4.389 ns, on the receive claim path from ``u_rx_window/header_select_reg[182]`` to ``slot_busy_reg[29]`` (T16).
-* 71 slew and 3 capacitance pins of the base are over their limits at ss, the worst load ``u_rx_window/ack_out_bitmap_reg[40]/Q`` at 658.1 fF, a port register in the strip below a receive bank (T16).
-* One base net breaks the antenna rule, at a ratio of 435.97 against 400 (T16).
-* The acknowledgment port registers and their logic are placed in the 20 um strips below the receive banks, where routes detour. The late kit ECO left one such net at 0.79 pF.
-* Global routing ends with overflow (84 in T13) at the south banks' pin edge.
-* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T16).
+* Nothing is signed off in either kit. The misses of T22 (base) and LATE_RUN (late kit) stand on the pending list with their figures.
+* Base setup and hold are met in both modes at every corner (T22: setup +0.123 ns at ss, hold +0.068 ns at ff).
+* 56 slew pins of the base are over the 1.5 ns limit at ss, the worst ``u_tx_arb2/_168_/A`` at 1.689 ns; 47 of them are antenna diode pins, and 41 read 1.500 to 1.505 ns. No capacitance pin is over (T22).
+* One base net breaks the antenna rule, ``net3226`` at a met1 ratio of 610.67 against 400 (T22).
+LATE_OPEN_ITEMS
+* Global routing ends with overflow (53 in T20) at the south banks' pin edge.
+* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T22).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.

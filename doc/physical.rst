@@ -345,7 +345,7 @@ Every flop is replaced by its scan twin of the same drive (``dfrtp`` by ``sdfrtp
 - a macro that is not fixed, lies outside the core, is off the manufacturing grid or overlaps another,
 - a supply pin on no net.
 
-The two test inputs get their port buffers here, by hand, because ``buffer_ports`` skips inputs under case analysis. Gain-based buffering then splits the reset and scan enable nets, each with thousands of pins, before placement, with the case analysis of ``scan_en`` lifted for that step because the resizer leaves a constant net alone. The placer runs at a target density of 0.35 on met1 to met4 routing, since at 0.5 the receive window did not route, with the global-route adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 that routed a flat block with SRAMs on this kit. It runs in its routability-driven mode, which inflates the cells where its own routing estimate overflows, because the receive window's logic overflowed global routing without it. With ``FLOW_TIMING_DRIVEN=1`` it also places timing-driven. Each timing-driven reweighting repairs the whole netlist virtually, which takes about eight minutes at this size, so the default and ``make ci-flow`` place without it.
+The two test inputs get their port buffers here, by hand, because ``buffer_ports`` skips inputs under case analysis. Gain-based buffering then splits the reset and scan enable nets, each with thousands of pins, before placement, with the case analysis of ``scan_en`` lifted for that step because the resizer leaves a constant net alone. The placer runs at a target density of 0.35 on met1 to met4 routing, since at 0.5 the receive window did not route, with the global-route adjustments of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 that routed a flat block with SRAMs on this kit. It runs in its routability-driven mode, which inflates the cells where its own routing estimate overflows, because the receive window's logic overflowed global routing without it. It also places timing-driven (``FLOW_TIMING_DRIVEN=1``, the default), with two reweightings of the nets by their slack, each after a virtual repair of the whole netlist. That took global placement from 3 minutes (T19, eight threads) to 25 minutes (T20, seven threads), and on the same netlist and floorplan it ended global routing at -0.846 ns with 53 overflows, against -0.901 ns with 107 untimed (T20 against T19), and sign-off met setup (T22). ``make ci`` places untimed to keep within its time, and the floorplan check that it runs reads that database.
 
 Detailed placement
 ~~~~~~~~~~~~~~~~~~
