@@ -147,10 +147,20 @@ FINAL_WORK := build/final
 
 .PHONY: signoff signoff-run final-scan final-xcheck final-floorplan banned-cells claim-check worst-paths
 
-signoff: $(FLOW_BUILD)/6_final.gds $(SRAM_ANTENNA_LEF)
-	$(MAKE) -k signoff-run worst-paths final-scan final-xcheck final-floorplan banned-cells claim-check \
-	  ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag \
-	  late-eco late-gds late-signoff-run late-check handoff late-handoff
+# The base's sign-off and the late kit's ECO both start from the base's final
+# database and share no output, so the two branches run side by side; each
+# runs its own parts in order, since the checks after the sign-off command
+# read its reports.
+.PHONY: signoff-base signoff-late
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_max.spef $(SRAM_ANTENNA_LEF)
+	$(MAKE) -k -j2 signoff-base signoff-late
+
+signoff-base:
+	$(MAKE) -k -j1 signoff-run worst-paths final-scan final-xcheck final-floorplan banned-cells claim-check \
+	  ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag handoff
+
+signoff-late:
+	$(MAKE) -k -j1 late-eco late-gds late-signoff-run late-check late-handoff
 
 # The whole run writes its figures to runs/signoff.csv, which is committed
 # with the records of the run.

@@ -59,11 +59,13 @@ ci-flow: FLOW_TIMING_DRIVEN := 0
 
 # Each stage reruns when the content of its inputs changes. The digest file
 # of a stage is rewritten only when the digest differs, so its date moves
-# only then and a touched but unchanged input triggers nothing.
+# only then and a touched but unchanged input triggers nothing. The new
+# digest goes to a file named by the shell's process, since two branches of
+# make signoff may check the same stage at once.
 define digest
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$.new; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(FLOW_BUILD)/1_synth.digest: FORCE
