@@ -208,8 +208,11 @@ set_dont_use $weak_buffers
 
 # Design repair aims below the slew and capacitance limits (in percent),
 # since the reroute and the antenna diodes come after it (T11: 67 slew and
-# 5 capacitance pins over at ss on the ECO's routes).
-set slew_margin 30
+# 5 capacitance pins over at ss on the ECO's routes). At a margin of 30,
+# T22 still found 56 slew pins over 1.5 ns, 47 of them at diodes that the
+# antenna passes had added to the net, and 41 within 5 ps of the limit; a
+# slew margin of 50 is kept for that.
+set slew_margin 50
 set cap_margin 20
 
 # The test inputs are released while the design is repaired. Held at 0,
@@ -432,7 +435,66 @@ while {[check_antennas] && $antenna_passes < 3} {
   detailed_route -output_drc $reports/${output}_antenna_drc.rpt -verbose 1
   incr antenna_passes
 }
-check_antennas -report_file $reports/${output}_antennas.txt
+
+# diodes at the pins still over the rule
+# repair_antennas passes over a net that already carries diodes (GRT-0243),
+# so a pin that its passes left over the rule keeps its fault (T22:
+# u_rx_window/_10048_/B1 at 610.67 against 400 on met1, on a net whose
+# diodes sat at other pins). Each such pin gets a diode of its own beside
+# its cell. The legalization below places it, and its net is routed again.
+proc antenna_pins {report} {
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pins [dict create]
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match "*VIOLATED*" $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "eco: antenna report line without its net and pin: $line"
+      }
+      dict set pins $pin $net
+    }
+  }
+  return $pins
+}
+check_antennas -report_file $reports/${output}_antennas_left.txt
+set left_pins [antenna_pins $reports/${output}_antennas_left.txt]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set pin_diode_nets {}
+set pin_diodes 0
+dict for {pin_name net_name} $left_pins {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    error "eco: antenna pin $pin_name has no instance"
+  }
+  # The report escapes brackets. A database read from a netlist keeps the
+  # escapes in its names and one built in the flow may not, so both are
+  # tried.
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $net_name]]
+  }
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: antenna pin $pin_name or net $net_name not in the database"
+  }
+  set diode [odb::dbInst_create $block $diode_master ${tag}_pin_diode_$pin_diodes]
+  set box [$inst getBBox]
+  $diode setOrient [$inst getOrient]
+  $diode setLocation [$box xMax] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect $net
+  lappend pin_diode_nets $net
+  incr pin_diodes
+}
+puts "eco: [dict size $left_pins] pins over the antenna rule after repair, $pin_diodes diodes placed beside them"
 
 # diodes beside tie cells
 # The antenna repair placed two diodes inside a tie cell's padding (E10),
@@ -465,11 +527,20 @@ dict for {name location} $diodes {
     }
   }
 }
-puts "eco: [llength $moved_nets] of [dict size $diodes] diodes legalized again"
+foreach net $pin_diode_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[lsearch -exact $moved_nets [$net getName]] < 0} {
+    lappend moved_nets [$net getName]
+  }
+}
+puts "eco: [llength $moved_nets] nets of diodes routed again, [dict size $diodes] diodes legalized"
 global_route -end_incremental -allow_congestion
 if {[llength $moved_nets]} {
   detailed_route -output_drc $reports/${output}_diode_drc.rpt -verbose 1
 }
+check_antennas -report_file $reports/${output}_antennas.txt
 
 check_placement -verbose
 write_db $build/$output.odb
