@@ -208,11 +208,13 @@ set_dont_use $weak_buffers
 
 # Design repair aims below the slew and capacitance limits (in percent),
 # since the reroute and the antenna diodes come after it (T11: 67 slew and
-# 5 capacitance pins over at ss on the ECO's routes). At a margin of 30,
-# T22 still found 56 slew pins over 1.5 ns, 47 of them at diodes that the
-# antenna passes had added to the net, and 41 within 5 ps of the limit; a
-# slew margin of 50 is kept for that.
-set slew_margin 50
+# 5 capacitance pins over at ss on the ECO's routes). At 30%, T22 still
+# found 56 slew pins over 1.5 ns, 47 of them at diodes that the antenna
+# passes had added and 41 within 5 ps of the limit. At 50% (T23's first
+# ECO), repair resized 4,124 cells and inserted 1,452 buffers, 14,846 nets
+# were to be routed again, and the detailed router stopped on congested
+# guides (DRT-0352), so the margin stays at 30%.
+set slew_margin 30
 set cap_margin 20
 
 # The test inputs are released while the design is repaired. Held at 0,
@@ -441,7 +443,7 @@ while {[check_antennas] && $antenna_passes < 3} {
 # so a pin that its passes left over the rule keeps its fault (T22:
 # u_rx_window/_10048_/B1 at 610.67 against 400 on met1, on a net whose
 # diodes sat at other pins). Each such pin gets a diode of its own beside
-# its cell. The legalization below places it, and its net is routed again.
+# its cell; the legalization below places it, and its net is routed again.
 proc antenna_pins {report} {
   set file [open $report]
   set lines [split [read $file] "\n"]
@@ -462,83 +464,101 @@ proc antenna_pins {report} {
   }
   return $pins
 }
-check_antennas -report_file $reports/${output}_antennas_left.txt
-set left_pins [antenna_pins $reports/${output}_antennas_left.txt]
-set diode_master [[ord::get_db] findMaster $diode_cell]
-set pin_diode_nets {}
 set pin_diodes 0
-dict for {pin_name net_name} $left_pins {
-  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
-    error "eco: antenna pin $pin_name has no instance"
+proc place_pin_diodes {report} {
+  global block diode_cell tag pin_diodes
+  set left_pins [antenna_pins $report]
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set nets {}
+  dict for {pin_name net_name} $left_pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      error "eco: antenna pin $pin_name has no instance"
+    }
+    # The report escapes brackets. A database read from a netlist keeps the
+    # escapes in its names and one built in the flow may not, so both are
+    # tried.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $net_name]]
+    }
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "eco: antenna pin $pin_name or net $net_name not in the database"
+    }
+    set diode [odb::dbInst_create $block $diode_master ${tag}_pin_diode_$pin_diodes]
+    set box [$inst getBBox]
+    $diode setOrient [$inst getOrient]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend nets $net
+    incr pin_diodes
   }
-  # The report escapes brackets. A database read from a netlist keeps the
-  # escapes in its names and one built in the flow may not, so both are
-  # tried.
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $net_name]]
-  }
-  if {$inst eq "NULL" || $net eq "NULL"} {
-    error "eco: antenna pin $pin_name or net $net_name not in the database"
-  }
-  set diode [odb::dbInst_create $block $diode_master ${tag}_pin_diode_$pin_diodes]
-  set box [$inst getBBox]
-  $diode setOrient [$inst getOrient]
-  $diode setLocation [$box xMax] [$box yMin]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
-  lappend pin_diode_nets $net
-  incr pin_diodes
+  puts "eco: [dict size $left_pins] pins over the antenna rule, [llength $nets] diodes placed beside them"
+  return $nets
 }
-puts "eco: [dict size $left_pins] pins over the antenna rule after repair, $pin_diodes diodes placed beside them"
 
 # diodes beside tie cells
 # The antenna repair placed two diodes inside a tie cell's padding (E10),
 # so the diodes are legalized again with every other cell held. The nets of
-# those that moved lose their wires and are routed again, as above: in E10
-# the router, left to mend them itself, kept the old wires, and both
-# diodes were left open.
+# those that moved, and of the new pin diodes, lose their wires and are
+# routed again, as above: in E10 the router, left to mend them itself, kept
+# the old wires, and both diodes were left open.
 proc not_diode {inst} {
   global diode_cell
   return [expr {[[$inst getMaster] getName] ne $diode_cell}]
 }
-set diodes [dict create]
-foreach inst [$block getInsts] {
-  if {![not_diode $inst]} {
-    dict set diodes [$inst getName] [$inst getLocation]
+proc legalize_diodes {pin_diode_nets label} {
+  global block reports output
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {![not_diode $inst]} {
+      dict set diodes [$inst getName] [$inst getLocation]
+    }
   }
-}
-global_route -start_incremental
-legalize_holding not_diode
-set moved_nets {}
-dict for {name location} $diodes {
-  set diode [$block findInst $name]
-  if {[$diode getLocation] ne $location} {
-    foreach iterm [$diode getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend moved_nets [$net getName]
+  global_route -start_incremental
+  legalize_holding not_diode
+  set moved_nets {}
+  dict for {name location} $diodes {
+    set diode [$block findInst $name]
+    if {[$diode getLocation] ne $location} {
+      foreach iterm [$diode getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend moved_nets [$net getName]
+        }
       }
     }
   }
-}
-foreach net $pin_diode_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net $pin_diode_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[lsearch -exact $moved_nets [$net getName]] < 0} {
+      lappend moved_nets [$net getName]
+    }
   }
-  if {[lsearch -exact $moved_nets [$net getName]] < 0} {
-    lappend moved_nets [$net getName]
+  puts "eco: $label: [llength $moved_nets] nets of diodes routed again, [dict size $diodes] diodes legalized"
+  global_route -end_incremental -allow_congestion
+  if {[llength $moved_nets]} {
+    detailed_route -output_drc $reports/${output}_${label}_drc.rpt -verbose 1
   }
 }
-puts "eco: [llength $moved_nets] nets of diodes routed again, [dict size $diodes] diodes legalized"
-global_route -end_incremental -allow_congestion
-if {[llength $moved_nets]} {
-  detailed_route -output_drc $reports/${output}_diode_drc.rpt -verbose 1
+
+# The reroute of a pin diode's net can push a neighbour onto a long met1
+# run (on T23's routes, with one pin diode placed, net3218 rose to a side
+# ratio of 1030 at u_rx_window/_10031_/A2), so the pin diodes are placed
+# in up to three rounds, each on the antenna check of the last.
+check_antennas -report_file $reports/${output}_antennas_left_0.txt
+legalize_diodes [place_pin_diodes $reports/${output}_antennas_left_0.txt] diode
+set diode_round 1
+while {[check_antennas -report_file $reports/${output}_antennas_left_$diode_round.txt] && $diode_round < 3} {
+  legalize_diodes [place_pin_diodes $reports/${output}_antennas_left_$diode_round.txt] pin_diode_$diode_round
+  incr diode_round
 }
 check_antennas -report_file $reports/${output}_antennas.txt
 
