@@ -197,11 +197,11 @@ File                                                  Contents
 Open items
 ----------
 
-* Nothing is signed off in either kit. The misses of T22 (base) and LATE_RUN (late kit) stand on the pending list with their figures.
+* Nothing is signed off in either kit. The misses of T22 (base, on T20) and L5 (late kit, on L4, the late ECO of T15) stand on the pending list with their figures; the late chain on T20 did not finish.
 * Base setup and hold are met in both modes at every corner (T22: setup +0.123 ns at ss, hold +0.068 ns at ff).
 * 56 slew pins of the base are over the 1.5 ns limit at ss, the worst ``u_tx_arb2/_168_/A`` at 1.689 ns; 47 of them are antenna diode pins, and 41 read 1.500 to 1.505 ns. No capacitance pin is over (T22).
 * One base net breaks the antenna rule, ``net3226`` at a met1 ratio of 610.67 against 400 (T22).
-LATE_OPEN_ITEMS
+* The late kit misses setup by 9.735 ns at ss on one acknowledgment output net that the late ECO's first round detoured to 0.79 pF, and 96 slew and 4 capacitance pins are over at ss (L5 on L4).
 * Global routing ends with overflow (53 in T20) at the south banks' pin edge.
 * DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T22).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.
