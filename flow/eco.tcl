@@ -556,7 +556,7 @@ proc legalize_diodes {pin_diode_nets label} {
 check_antennas -report_file $reports/${output}_antennas_left_0.txt
 legalize_diodes [place_pin_diodes $reports/${output}_antennas_left_0.txt] diode
 set diode_round 1
-while {[check_antennas -report_file $reports/${output}_antennas_left_$diode_round.txt] && $diode_round < 3} {
+while {$diode_round < 3 && [check_antennas -report_file $reports/${output}_antennas_left_$diode_round.txt]} {
   legalize_diodes [place_pin_diodes $reports/${output}_antennas_left_$diode_round.txt] pin_diode_$diode_round
   incr diode_round
 }
