@@ -35,7 +35,7 @@ In T22, the whole sign-off run on T20's final database, setup and hold were met 
 
 Open:
 - Nothing is signed off. The base stands at SIGNOFF OPEN with two classes on `signoff/pending`: 56 slew pins over 1.5 ns at ss (47 of them antenna diode pins, 41 within 5 ps of the limit) and one antenna net (`net3226`, met1 ratio 610.67 against 400), each with its cause. Both classes have missed three attempts (T10, T12, T15, and for slew T23's margin of 50%, which stopped on congested guides in the detailed router).
-- The ECO of the final commit differs from T20's in its antenna step: every pin still over the rule after the three antenna passes gets a diode of its own, in up to three rounds. A single round of it ran on T20's routes in a scratch build (T23b): it mended `net3226`, and the reroute then pushed `net3218` to a met1 side ratio of 1030, which is why the step now repeats. The repeated step had not finished a round when this commit was made, so no sign-off figure comes from it, and `make signoff` with the two branches that run the base's sign-off and the late kit's ECO side by side has not run from end to end.
+- The ECO of the final commit differs from T20's in its antenna step: every pin still over the rule after the three antenna passes gets a diode of its own, in up to three rounds. A single round of it ran on T20's routes in a scratch build (T23b): it mended `net3226`, and the reroute then pushed `net3218` to a met1 side ratio of 1030, which is why the step now repeats. In T23 (acca519, in its ECO stage at landing) the repeated step mended `net3226`, then `net3218`, and then found `u_rx_window/_07924_` over the rule (608.66 on met1): each round moves the fault to a neighbour in the receive window's cluster, so the cause lies in that cluster's routing, not in the diodes. T23 had no final database when this commit was made, so no sign-off figure comes from it, and `make signoff` with the two branches that run the base's sign-off and the late kit's ECO side by side has not run from end to end.
 - The late kit is not signed off. Its figures are still L5's on L4 (T15's base): SIGNOFF FAIL, with setup -9.735 ns on one detoured acknowledgment output net and 96 slew and 4 capacitance pins over, on `signoff/pending` under `lag_late`. Every banned cell is replaced there, and the frozen pins and outline, the SRAM places, equivalence, DRC, LVS, antennas and hold passed. The late chain on T20 was cut off in its second round.
 - Release 1.0 is not made, since neither configuration is signed off. `signoff run --release` last ran on T15 (T17, base: SIGNOFF FAIL) and L4 (L6, late: SIGNOFF FAIL), and was not run on T20.
 - Global routing ends with 53 overflows (T20), at the south banks' pin edge.
