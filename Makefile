@@ -145,7 +145,7 @@ claim-check:
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_WORK := build/final
 
-.PHONY: signoff signoff-run final-scan final-xcheck final-floorplan banned-cells claim-check worst-paths
+.PHONY: signoff signoff-run power-groups power-groups-selftest final-scan final-xcheck final-floorplan banned-cells claim-check worst-paths
 
 # The base's sign-off and the late kit's ECO both start from the base's final
 # database and share no output, so the two branches run side by side; each
@@ -156,8 +156,8 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_max.spef $(SRAM_ANTENNA
 	$(MAKE) -k -j2 signoff-base signoff-late
 
 signoff-base:
-	$(MAKE) -k -j1 signoff-run worst-paths final-scan final-xcheck final-floorplan banned-cells claim-check \
-	  ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag handoff
+	$(MAKE) -k -j1 signoff-run worst-paths power-groups power-groups-selftest final-scan final-xcheck final-floorplan \
+	  banned-cells claim-check ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag handoff
 
 signoff-late:
 	$(MAKE) -k -j1 late-eco late-gds late-signoff-run late-check late-handoff
@@ -184,6 +184,35 @@ banned-cells: $(FINAL_DB)
 	LAG_COUNT_DB=$(FINAL_DB) LAG_COUNT_REPORT=$(FINAL_WORK)/banned_cells.txt \
 	  openroad -no_splash -exit scripts/count_banned.tcl > $(FINAL_WORK)/banned_cells.log 2>&1
 	@cat $(FINAL_WORK)/banned_cells.txt
+
+# power by group
+# Sign-off's power check leaves each instance's power on the workload in its
+# folder, and the report sums it for the clock network, the registers, the
+# other logic and the SRAMs.
+POWER_RUN ?= build/signoff/lag
+POWER_DB ?= $(FINAL_DB)
+POWER_REPORT ?= $(FINAL_WORK)/power_groups.txt
+# each SRAM's own power, as the specification takes it for IR drop
+export LAG_POWER_MACRO_MW := 6.0
+
+power-groups:
+	@mkdir -p $(dir $(POWER_REPORT))
+	LAG_POWER_DB=$(POWER_DB) LAG_POWER_TABLE=$(POWER_RUN)/power/instances.tsv LAG_POWER_REPORT=$(POWER_REPORT) \
+	  openroad -no_splash -exit scripts/power_groups.tcl > $(POWER_REPORT:.txt=.log) 2>&1 || { tail -5 $(POWER_REPORT:.txt=.log); exit 1; }
+	@cat $(POWER_REPORT)
+
+# The report must refuse a table whose columns are not the ones it sums.
+power-groups-selftest:
+	@mkdir -p build/power_groups_bad
+	@if LAG_POWER_DB=$(POWER_DB) LAG_POWER_TABLE=tests/cases/power_table_columns.tsv LAG_POWER_REPORT=build/power_groups_bad/report.txt \
+	    openroad -no_splash -exit scripts/power_groups.tcl > build/power_groups_bad/result.log 2>&1 \
+	    && grep -q "^POWER GROUPS" build/power_groups_bad/result.log; then \
+	  echo "power-groups summed a table with other columns"; exit 1; \
+	elif grep -q "unexpected table header" build/power_groups_bad/result.log; then \
+	  echo "power-groups rejects a table with other columns, as it must"; \
+	else \
+	  tail -5 build/power_groups_bad/result.log; exit 1; \
+	fi
 
 # worst receive-to-acknowledgment latency over the bench runs of make function
 ACK_LATENCY_RUN ?= build/signoff/function

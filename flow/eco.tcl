@@ -237,7 +237,11 @@ proc repair_long_nets {label {keep ""}} {
   set violators [sta::redirect_string_end]
   set long_nets [dict create]
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violators] {
-    set net [get_nets -of_objects [get_pins $name]]
+    # A port in the list names no pin, and its net is left alone below, so
+    # it is passed over here (R6: pclk stopped the round).
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
     if {![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL" && [llength [$db_net getBTerms]] == 0 &&
         ($keep eq "" || [$keep $db_net])} {
