@@ -28,7 +28,7 @@ clock_tree_synthesis -clk_nets pclk -root_buf $clock_root_buffer -buf_list $cloc
 # the strip beside the pin, so that the port drives only a short stub.
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_levels {
-  leaf {count 24 load 0.09 cell sky130_fd_sc_hd__clkbuf_16}
+  leaf {count 24 load 0.085 cell sky130_fd_sc_hd__clkbuf_16}
   branch {count 12 load 0.30 cell sky130_fd_sc_hd__clkbuf_16}
   rib {count 10 load 0.35 cell sky130_fd_sc_hd__clkinv_8}
   spine {count 8 load 0.50 cell sky130_fd_sc_hd__clkinv_16}
@@ -127,6 +127,19 @@ proc build_level {sinks level} {
   }
   dict with clock_levels $level {
     return [drive_groups [split_sinks $sinks $count $load] $level $cell $toward]
+  }
+}
+
+# Every level that registers or gates hang on must drive the clock
+# uninverted.
+foreach tap [list leaf $direct_gate_level $leaf_gate_level $branch_gate_level] {
+  set inversions [string match *inv* $clock_root_cell]
+  foreach level [lreverse [dict keys $clock_levels]] {
+    incr inversions [string match *inv* [dict get $clock_levels $level cell]]
+    if {$level eq $tap} break
+  }
+  if {$inversions % 2} {
+    error "cts: the $tap level drives an inverted clock"
   }
 }
 
