@@ -145,7 +145,7 @@ claim-check:
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_WORK := build/final
 
-.PHONY: signoff signoff-run power-groups power-groups-selftest final-scan final-xcheck final-floorplan banned-cells claim-check worst-paths
+.PHONY: signoff signoff-run clock-arrivals power-groups power-groups-selftest final-scan final-xcheck final-floorplan banned-cells claim-check worst-paths
 
 # The base's sign-off and the late kit's ECO both start from the base's final
 # database and share no output, so the two branches run side by side; each
@@ -156,7 +156,7 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_max.spef $(SRAM_ANTENNA
 	$(MAKE) -k -j2 signoff-base signoff-late
 
 signoff-base:
-	$(MAKE) -k -j1 signoff-run worst-paths power-groups power-groups-selftest final-scan final-xcheck final-floorplan \
+	$(MAKE) -k -j1 signoff-run worst-paths power-groups power-groups-selftest clock-arrivals final-scan final-xcheck final-floorplan \
 	  banned-cells claim-check ack-latency ack-latency-selftest ACK_LATENCY_RUN=build/signoff/lag handoff
 
 signoff-late:
@@ -184,6 +184,25 @@ banned-cells: $(FINAL_DB)
 	LAG_COUNT_DB=$(FINAL_DB) LAG_COUNT_REPORT=$(FINAL_WORK)/banned_cells.txt \
 	  openroad -no_splash -exit scripts/count_banned.tcl > $(FINAL_WORK)/banned_cells.log 2>&1
 	@cat $(FINAL_WORK)/banned_cells.txt
+
+# clock arrival at each corner
+# Late (max) and early (min) arrival at the register clock pins of the final
+# database, for the integration notes.
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SPEF ?= $(FLOW_BUILD)/6_final
+CLOCK_WORK ?= $(FINAL_WORK)
+CLOCK_RC := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+
+clock-arrivals:
+	@mkdir -p $(CLOCK_WORK)
+	for pair in $(CLOCK_RC); do \
+	  corner=$${pair%%:*}; rc=$${pair##*:}; \
+	  LAG_CLOCK_CORNER=$$corner LAG_CLOCK_DB=$(CLOCK_DB) LAG_CLOCK_SPEF=$(CLOCK_SPEF)_$$rc.spef \
+	  LAG_CLOCK_REPORT=$(CLOCK_WORK)/clocks_$$corner.txt \
+	  openroad -no_splash -exit scripts/clock_corners.tcl > $(CLOCK_WORK)/clocks_$$corner.log 2>&1 \
+	    || { tail -5 $(CLOCK_WORK)/clocks_$$corner.log; exit 1; }; \
+	  echo "$$corner"; head -4 $(CLOCK_WORK)/clocks_$$corner.txt; \
+	done
 
 # power by group
 # Sign-off's power check leaves each instance's power on the workload in its

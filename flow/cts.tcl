@@ -17,15 +17,27 @@ clock_tree_synthesis -clk_nets pclk -root_buf $clock_root_buffer -buf_list $cloc
 # clk tree
 # The tree is built level by level from the registers up. Each level groups
 # its sinks by halving them at the median of the longer side until every
-# group fits the level's count and load, and puts a buffer at the group's
+# group fits the level's count and load, and puts a cell at the group's
 # centre to drive it. A group's load is its pins and a wire of the box's half
 # perimeter times max(1, 0.4 sqrt(n)), the usual length of a Steiner tree
 # over n pins. The registers are the leaf level's sinks, and each level's
-# buffers are the sinks of the next. A clock gate drives its registers itself
-# when their load is small, and otherwise drives leaf buffers of its own. Its
-# clock pin then joins the level named below, a level up from the buffer
-# that it stands in for, since the gate is the slower cell. The root sits in
-# the strip beside the pin, so that the port drives only a short stub.
+# cells are the sinks of the next.
+#
+# Levels and sizes (Physical design notes, Clock trees): the leaf load keeps
+# the edge at the registers under 150 ps at tt with a clkbuf_16; the upper
+# levels are inverters, about 0.2 ns faster a level than buffers of the same
+# drive, in pairs so that every level that registers or gates hang on drives
+# the clock uninverted (the stage stops otherwise). The trunk level sits at
+# the point of each group's box nearest the pin, and the root in the strip
+# beside the pin, so that the port drives a short stub and the trunk fans
+# out from the mouth of the centre channel.
+#
+# Clock gates are all sdlclkp_4. A gate drives its registers itself when
+# their load is small, and its clock pin joins the branch level. Otherwise it
+# drives leaf cells of its own and joins the rib level; and where those leaf
+# cells are still a large load (the serializer and wide gated groups) it
+# drives branch cells and joins the trunk level. A gate joins a level higher
+# than the buffers it stands in for, since the gate is the slower cell.
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_levels {
   leaf {count 24 load 0.085 cell sky130_fd_sc_hd__clkbuf_16}
@@ -218,9 +230,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock balance
-# The tree builder brings the branches behind the clock gates out about
-# 0.7 ns ahead of the free flops, which breaks the skew bar at the port
-# registers. Each gate whose registers are early on average gets a delay cell
+# Gated branches can still arrive ahead of the free flops, which would
+# break the skew bar at the port registers. Each gate whose registers are early on average gets a delay cell
 # in front of its clock pin, sized to the difference, and a free register
 # that is still early gets one of its own.
 proc clock_gate_of {iterm} {

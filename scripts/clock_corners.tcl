@@ -1,0 +1,18 @@
+source $::env(LAG_SETTINGS)
+
+# One corner a session, with its own parasitics, so that each arrival is
+# that corner's alone.
+set corner $::env(LAG_CLOCK_CORNER)
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners $corner
+read_liberty -corner $corner [cell_lib $corner]
+read_liberty -corner $corner $::env(LAG_BUILD)/lib/${sram}_$corner.lib
+read_db $::env(LAG_CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(LAG_SDC)
+read_spef -corner $corner $::env(LAG_CLOCK_SPEF)
+
+source scripts/clock_report.tcl
+clock_report $::env(LAG_CLOCK_REPORT)
