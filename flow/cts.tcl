@@ -23,7 +23,7 @@ clock_tree_synthesis -clk_nets pclk -root_buf $clock_root_buffer -buf_list $cloc
 # over n pins. The registers are the leaf level's sinks, and each level's
 # cells are the sinks of the next.
 #
-# Levels and sizes (Physical design notes, Clock trees): the leaf load keeps
+# Levels and sizes (Physical design, Clock trees): the leaf load keeps
 # the edge at the registers under 150 ps at tt with a clkbuf_16; the upper
 # levels are inverters, about 0.2 ns faster a level than buffers of the same
 # drive, in pairs so that every level that registers or gates hang on drives
@@ -32,12 +32,14 @@ clock_tree_synthesis -clk_nets pclk -root_buf $clock_root_buffer -buf_list $cloc
 # beside the pin, so that the port drives a short stub and the trunk fans
 # out from the mouth of the centre channel.
 #
-# Clock gates are all sdlclkp_4. A gate drives its registers itself when
-# their load is small, and its clock pin joins the branch level. Otherwise it
-# drives leaf cells of its own and joins the rib level; and where those leaf
-# cells are still a large load (the serializer and wide gated groups) it
-# drives branch cells and joins the trunk level. A gate joins a level higher
-# than the buffers it stands in for, since the gate is the slower cell.
+# Clock gates are all sdlclkp_4. A gate whose registers are a small load
+# drives them itself and stands in for a leaf cell: its clock pin is a sink
+# of the branch level. Otherwise it drives leaf cells of its own and stands
+# in for a branch cell, as a sink of the rib level. Where those leaf cells
+# are still a large load (the serializer clocks and the widest gated group),
+# it drives branch cells of its own and its clock pin is a sink of the trunk
+# level, so that the gate, slower than a cell of the tree, stands in for the
+# spine and the rib.
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_levels {
   leaf {count 24 load 0.085 cell sky130_fd_sc_hd__clkbuf_16}
