@@ -16,3 +16,16 @@ read_spef -corner $corner $::env(LAG_CLOCK_SPEF)
 
 source scripts/clock_report.tcl
 clock_report $::env(LAG_CLOCK_REPORT)
+
+# The report's legend speaks of the flow's sessions, which load ss and ff
+# together; here both sides are this corner's.
+set legend "max is the late arrival over all corners (ss), min the early one (ff), in ns."
+set f [open $::env(LAG_CLOCK_REPORT)]
+set text [read $f]
+close $f
+if {[string first $legend $text] < 0} {
+  error "clock_corners: the report has no legend to restate"
+}
+set f [open $::env(LAG_CLOCK_REPORT) w]
+puts -nonewline $f [string map [list $legend "max is the late and min the early arrival at $corner, in ns."] $text]
+close $f
