@@ -379,15 +379,38 @@ Each ``scan_in[n]`` gets a ``sky130_fd_sc_hd__buf_4`` (``scan_in_buffer_n``), be
 Clock trees
 ~~~~~~~~~~~
 
-``clock_tree_synthesis`` builds both trees from ``clkbuf_16`` at the root and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` below, with sink clusters of at most 20 sinks and 60 um. The ``clk`` tree drives 11,205 flops, the 305 clock gates, whose gated nets get trees of their own, and both clock pins of every SRAM (``clk0`` and ``clk1`` are both on ``clk`` in the RTL). The tool builds the clock gates and SRAM pins as one tree and the plain flops as another, and delays the root of the second to match the first.
+``clock_tree_synthesis`` builds the ``pclk`` tree from ``clkbuf_16`` at the root and ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` below, with sink clusters of at most 20 sinks and 60 um. That tree is small and arrived at 1.60 ns at ss in release 1.0, so it is left to the builder. The stage builds the ``clk`` tree itself, level by level from the registers up, because the builder's binary tree of ``clkbuf_16`` put seven levels of 0.36 to 0.55 ns between the root and the free flops and two more behind each clock gate, for a mean arrival of 4.73 ns at ss in release 1.0 (Runs, Clock tree depth).
 
-The tool balances each clock gate's clock pin as a sink and leaves out the subtree behind it, so the gated registers arrive early. The stage then finds, for each gate, the mean late arrival of its registers, and puts a ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s15_1`` in front of the gate's clock pin when the registers are early against the free flops by at least 0.8 of that cell's delay, in two rounds. A free register that is still more than 0.42 ns early gets a delay cell of its own. This keeps the registers on port paths within the sign-off bar of 500 ps about their mean.
+The ``clk`` net reaches about 3,850 free registers, both clock pins of the eight SRAMs (``clk0`` and ``clk1`` are both on ``clk`` in the RTL) and the 305 clock gates, behind which lie about 7,350 registers on gated nets of 9 to 123 registers each.
+
+Grouping. Each level takes its sinks, halves them at the median of the longer side of their box until each group holds no more than the level's count of sinks and no more than its load, and puts one cell at the group's centre to drive it. A group's load is the sum of its pin capacitances and a wire of the box's half perimeter times max(1, 0.4 sqrt(n)), the usual length of a Steiner tree over n pins, at 0.18 fF per um, between the capacitances of met3 and met4 in the kit's RC rules. The cells of one level are the sinks of the next.
+
+Levels and sizes. Each figure below is from the kit's Liberty (tt for edges, ss for delays) or the count of the stage's log of T30.
+
+======  =====  =========  =============  =================================================  ===========
+level   count  load (pF)  cell           sinks and their pin capacitance                    cells (T30)
+======  =====  =========  =============  =================================================  ===========
+leaf    24     0.085      ``clkbuf_16``  registers and SRAM pins, 1.8 fF each               1,147
+branch  12     0.30       ``clkbuf_16``  leaf cells, 7.4 fF each; small clock gates         71
+rib     10     0.35       ``clkinv_8``   branch cells, 7.4 fF each; gates with leaf cells   33
+spine   8      0.50       ``clkinv_16``  rib cells, 20.2 fF each                            6
+trunk   8      0.60       ``clkinv_16``  spine cells, 37.7 fF each; the five largest gates  2
+root    1                 ``clkinv_16``  trunk cells                                        1
+======  =====  =========  =============  =================================================  ===========
+
+- Leaf. Sign-off holds the edge at every register clock pin to 150 ps at tt. A ``clkbuf_16``'s own output edge at tt is 50 ps at 0.028 pF and 123 ps at 0.105 pF, and the wire to the farthest pin adds to it. Leaves of 0.11 pF (C22) left 351 clock pins over 130 ps at tt, and 0.09 pF left 82 (C24). At 0.085 pF the cell's edge is about 104 ps. Twenty-four registers are 0.043 pF of pins, which leaves about 230 um of wire for the group.
+- Upper levels. Above the leaves a level drives few sinks over long wires, and there a ``clkinv_16`` is faster than a ``clkbuf_16`` by the buffer's first stage: at ss with a 80 ps input edge, 0.24 ns into 0.23 pF against 0.41 ns into 0.18 pF, so C18 and C19 took the mean from 3.90 to 3.28 ns with the root, trunk, spine and rib as inverters. Their count is even, so the branch and leaf levels, and every gate, see the clock uninverted; the stage checks the parity of every level that registers or gates hang on and stops on an inverted one. An inverter's input is heavy (37.7 fF for ``clkinv_16``), so the spine and trunk counts of eight keep the pins at 0.16 and 0.30 pF, and the rest of the load is wire. The rib drives ten branch cells and is a ``clkinv_8``: a ``clkinv_16`` there saved 14 ps (C27) for twice the input load on the spine.
+- Place. Each cell stands at its group's centre, but a trunk cell stands at the point of its group's box nearest the clock pin, and the root 5 um inside the core's south edge at the pin's x. The port then drives a stub of a few microns (0.16 ns at ss with the ``buf_4`` drive of the constraints, against 0.49 ns in release 1.0), and the trunk runs out from the mouth of the centre channel. With the trunk at the group centres instead, the mean was 3.28 to 3.30 ns (C19, C20) against 3.09 ns (C21).
+
+Clock gates. Every gate becomes an ``sdlclkp_4``, whose 0.5 to 0.6 ns at ss drives a gated net of up to 0.09 pF. A gate whose registers load it by 0.04 pF or less drives them itself and stands in for a leaf cell. A larger gated net gets leaf cells of its own under the gate, which then stands in for a branch cell. Where those leaf cells are still more than 0.14 pF, which is true of the four transmit serializer clocks of 104 registers and the gate of 123 registers, the gate drives branch cells of its own and stands in for the spine and the rib, so that its registers arrive with the rest: in C21, with the serializer gates a branch cell like the others, the serializer's lane outputs came at up to 4.05 ns against a mean of 3.09 ns for all registers. A lower threshold (0.10 pF, C23) took 35 gates onto eight trunk cells and made the tree slower.
+
+Balance. The gated branches still come out early or late against the free flops by the difference between a gate and the cells it stands in for. The stage then finds, for each gate, the mean late arrival of its registers, and puts a ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s15_1`` in front of the gate's clock pin when the registers are early against the free flops by at least 0.8 of that cell's delay, in two rounds. A free register that is still more than 0.42 ns early gets a delay cell of its own. This keeps the registers on port paths within the sign-off bar of 500 ps about their mean. T30's stage put in 140 delay cells (release 1.0: 78).
+
+On T30's final database the registers arrive at 3.36 ns at ss on average (spread 1.66 ns), the registers on port paths at 2.85 to 3.52 ns about 3.19 ns, and the SRAM clock pins at 3.16 ns (Integration notes, Clocks and modes), against 4.73 ns at release 1.0's tree stage. That misses the plan's 3.0 ns: the routed upper-level nets are heavier than the grouping's estimate (the worst setup path's rib, a ``clkinv_8``, drives 371 fF where the level allows 0.35 pF), which cost 0.24 ns between the tree stage (3.17 ns) and the routed database. The record of each tree is in Runs, Clock tree by script, and T30 in Runs, Release 1.1 run.
 
 Once the trees exist, ``clock_tree_built`` is set and the SDC is read again, so the port budgets count from the mean arrival of the tree. Repair then runs with all three corners loaded: ``repair_design`` with ``scan_en`` and ``test_mode`` released from case analysis (held at 0, their nets carry no edge, and the scan enable kept a 2.02 ns slew until the ECO in T12), setup repair to a margin of 0.3 ns, legalization and hold repair to a margin of 0.1 ns. The margins cover what routing takes back: the ECO's reroute and diodes took 0.21 ns of setup in E10, and hold ended at +0.3 ps at ff with the earlier margin of 0.05 ns (T8). ``scan_en`` is released for hold repair, so that the scan paths, which are timed only in mode shift, get their hold buffers too. Hold repair leaves the paths from the scan inputs short. Their setup slack is small, because the SCD setup time is 0.8 ns at ss, so the stage puts one ``dlygate4sd1_1`` at a time in front of each such endpoint, at most three rounds, until it meets hold without the margin.
 
-The ``clk`` tree is deep. In T10 the registers arrive 5.41 ns after the clock edge at ss on average, with a spread of 1.29 ns, and in S1 4.84 ns. Three parts make most of it, as T5's worst path shows: the input net from the south pin to the root buffer (208 fF, 0.67 ns at the port with the ``buf_4`` drive of the constraints), three ``clkbuf_16`` delay buffers (0.9 ns) that the tool puts ahead of the register tree's root to match the tree of the clock gates and SRAM pins, and seven ``clkbuf_16`` levels below it. A shorter tree loses less to the 5% derate on the parts of the clock paths that launch and capture do not share, and it draws less power. The plan for 3 ns or less at ss is a ``clkbuf_16`` placed in the mouth of the centre channel as the root, so that the pin drives only a short stub, the gated and SRAM branches balanced against the free registers by the stage's own delay cells at the gates rather than by delay buffers at the register root (the tool's delay buffers off), and clusters sized so that five levels of ``clkbuf_16`` and ``clkbuf_8`` reach every sink, with the port registers kept within the 500 ps bar. None of this is built yet, and the figures above are those of the current tree. Runs C8 to C10 (Runs, Clock tree depth) tried the first two parts at the tree stage: with the root buffer beside the pin and the tool's latency balancing off, the registers' mean arrival fell from 4.73 to 4.37 ns at ss and the port registers spread over 1.5 ns, since the builder's binary tree still takes seven ``clkbuf_16`` levels of about 0.4 ns to reach the free flops and each gate adds itself and two levels of its own tree. The plan therefore also needs a shallower trunk than the builder's and gated registers driven straight from a stronger gate cell. C11 drove every gated net from an ``sdlclkp_4`` with no tree behind it: the mean fell to 3.80 ns, but the gates of 32 to 123 registers brought their registers in at up to 5.42 ns, so the large gated nets still need a tree of their own. With trees on the gated nets of more than 24 or 40 registers only (C13 to C15, G18, G19, R6), the mean fell to 3.71 ns with the spread as in the flow's tree, but the lane outputs of the four transmit serializer clocks, 104 registers each behind a three-level tree of their own, came 0.67 ns past the port registers' mean on the routed clock, and overflow rose to 80 and 105. Those four gates need an earlier tap on the trunk before such a tree can meet the 500 ps bar.
-
-``scripts/clock_report.tcl`` writes ``reports/cts_clocks.txt``: the late (ss) and early (ff) arrival at the clock pins of all registers, of the registers on port paths and of the SRAMs, with the spread of each group.
+``scripts/clock_report.tcl`` writes ``reports/cts_clocks.txt``: the late (ss) and early (ff) arrival at the clock pins of all registers, of the registers on port paths and of the SRAMs, with the spread of each group. ``make clock-arrivals`` (``scripts/clock_corners.tcl``) gives the same report for the final database at ss, tt and ff, one corner in a session with that corner's extraction, for the integration notes.
 
 Global routing
 ~~~~~~~~~~~~~~
