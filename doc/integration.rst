@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. The block is signed off on the installed kit (T25, with its release run T26) and on the late kit (L12, with its release run L13), and T28, a clean ``make signoff`` of release 1.0, built and signed off both again with the same figures and wrote the hand-off views of both kits; the runs are recorded in Runs, and the limits that remain are under `Open items`_.
+``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. Release 1.1 is signed off on the installed kit and on the late kit by T30, the ``make signoff`` of its flow, which built both configurations from synthesis and wrote the hand-off views of both kits; release 1.0 was signed off by T25 and L12 and rebuilt by T28. The figures below are T30's unless a run is named, the runs are recorded in Runs, and the limits that remain are under `Open items`_.
 
 Outline
 -------
@@ -11,13 +11,13 @@ The floorplan stage computes the outline from the synthesized netlist at 45% sta
 ==========================  ====================================================================
 Quantity                    Value
 ==========================  ====================================================================
-Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T20)
-Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T20)
-Starting utilization        44.98% (T13)
-Cell area, SRAMs included   3,179,577 um2 without fill (T20)
-Transmit banks              north row at y = 1599.06 um (T20)
-Receive banks               south row at y = 32.76 um (T20)
-Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T20)
+Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T30)
+Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T30)
+Starting utilization        44.98% (T30)
+Cell area, SRAMs included   3,148,110 um2 without fill (T30)
+Transmit banks              north row at y = 1599.06 um (T30)
+Receive banks               south row at y = 32.76 um (T30)
+Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T30)
 ==========================  ====================================================================
 
 The locked goal holds the die area to at most 6,348,000 um2. The abstract obstructs nwell to met5 over the whole block, and the chip routes nothing over it.
@@ -25,7 +25,7 @@ The locked goal holds the die area to at most 6,348,000 um2. The abstract obstru
 Pins
 ----
 
-Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T20.
+Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T30.
 
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 Group               Ports                                           Edge   Layer  Span (um)             Pins  Pin centres (um)
@@ -47,14 +47,28 @@ Clocks and modes
 
 ``clk`` clocks the core, the SRAMs and all ports except the APB ports. ``pclk`` clocks the APB slave and is asynchronous to ``clk``. Each clock pin drives a tree inside the block.
 
-=====  ============  =============  =================  ================  ==========================================
-Clock  Period, func  Period, shift  Setup uncertainty  Hold uncertainty  Arrival at the registers at ss, tt, ff
-=====  ============  =============  =================  ================  ==========================================
-clk    12.8 ns       40 ns          0.4 ns             0.05 ns           4.73 ns at ss and 1.68 ns at ff (T20)
-pclk   20 ns         40 ns          0.6 ns             0.05 ns           1.60 ns at ss and 0.56 ns at ff (T20)
-=====  ============  =============  =================  ================  ==========================================
+=====  ============  =============  =================  ================
+Clock  Period, func  Period, shift  Setup uncertainty  Hold uncertainty
+=====  ============  =============  =================  ================
+clk    12.8 ns       40 ns          0.4 ns             0.05 ns
+pclk   20 ns         40 ns          0.6 ns             0.05 ns
+=====  ============  =============  =================  ================
 
-Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times above. The arrivals above are the means of the clock tree stage of T13, on placement parasitics, and the final database's tree differs from them by the ECO's clock-pin buffers. The sign-off check that holds the registers on port paths within 500 ps of that mean passed in T16.
+Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times below.
+
+The arrivals are those of T30's final database, one corner in a session with that corner's extraction (``make clock-arrivals``, ``scripts/clock_corners.tcl``): the late arrival at the register clock pins, with the OCV derate, in ns.
+
+=====  ====================  ==================  ==================  ==================
+Clock  Registers             ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
+                             min / mean / max    min / mean / max    min / mean / max
+=====  ====================  ==================  ==================  ==================
+clk    all (11,523 pins)     2.79 / 3.36 / 4.45  1.61 / 1.89 / 2.44  1.08 / 1.25 / 1.57
+clk    on port paths (431)   2.85 / 3.19 / 3.52  1.64 / 1.81 / 2.01  1.09 / 1.20 / 1.33
+clk    SRAM clock pins (16)  2.83 / 3.16 / 3.47  1.64 / 1.81 / 1.99  1.10 / 1.21 / 1.32
+pclk   all (123)             1.62 / 1.63 / 1.64  0.89 / 0.89 / 0.90  0.58 / 0.58 / 0.59
+=====  ====================  ==================  ==================  ==================
+
+The sign-off command's own figure of the mean ``clk`` arrival was 3.20 ns at ss, 1.80 ns at tt and 1.19 ns at ff in T30, and its check that holds the registers on port paths within 500 ps of that mean passed at 0.488 ns. Release 1.0's tree arrived at 4.73 ns at ss and 1.68 ns at ff at its tree stage (T28).
 
 =========================================  ===================  ===================  =====
 Ports                                      Mode func            Mode shift           Load
@@ -69,7 +83,7 @@ Ports                                      Mode func            Mode shift      
 ``test_mode``, ``scan_en``                 held at 0            held at 1
 =========================================  ===================  ===================  =====
 
-Each figure is both the input and the output delay of its group, and minimum delays are 0. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Timing carries 5% on-chip variation on cells and nets and 10% on the SRAM arcs. In the hand-off SDC each delay is referred to a register clock pin inside the block (``u_rx_lane0/g_row[15].row_entry_reg[10]/CLK`` for ``clk``, ``u_regs/held_addr_reg[0]/CLK`` for ``pclk``), which is how the mean arrival is kept.
+Each figure is both the input and the output delay of its group, and minimum delays are 0. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Timing carries 5% on-chip variation on cells and nets and 10% on the SRAM arcs. In the hand-off SDC each delay is referred to a register clock pin inside the block (``u_rx_lane1/g_row[0].row_entry_reg[0]/CLK`` for ``clk`` in T30's views, ``u_regs/scratch_reg[0]/CLK`` for ``pclk``), which is how the mean arrival is kept.
 
 The lane pins carry no logic between pin and register. The PHY must therefore raise ``lane_tx_ready`` whenever it can take a halfword, whether or not ``lane_tx_valid`` is 1, because a PHY that waits for valid stalls the lane for good (Interface, PHY lanes).
 
@@ -126,9 +140,10 @@ sign-off, T7                                      144.4 mW      6.59 mV (0.37%) 
 sign-off, T8                                      144.3 mW      6.59 mV (0.37%)   not recorded
 sign-off, T16                                     147.0 mW      6.67 mV (0.37%)   6.41 mV (0.36%)
 sign-off, T25                                     145.7 mW      6.54 mV (0.36%)   6.42 mV (0.36%)
+sign-off, T30                                     138.8 mW      6.47 mV (0.36%)   6.33 mV (0.35%)
 ================================================  ============  ================  ================
 
-Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs.
+Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs. Of T30's 138.8 mW, 82.7 mW is in the eight SRAMs and 18.9 mW in the clock network, against 25.6 mW in T28 (Runs, Release 1.1 run).
 
 Scan
 ----
@@ -142,7 +157,7 @@ Chains    Clock  Flops     Ports
 15        pclk   123       ``scan_in[15]``, ``scan_out[15]``
 ========  =====  ========  ========================================
 
-The lengths are those of the chain report of T20 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.280 ns at ss) and hold (+0.066 ns at ff) in T16, and the scan shift check passed all 16 chains on T15's final database.
+The lengths are those of the chain report of T30 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.166 ns at ss) and hold (+0.066 ns at ff) in T30, and the scan shift check passed all 16 chains on T30's final database.
 
 SRAM timing
 -----------
