@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. Release 1.1 is signed off on the installed kit and on the late kit by T30, the ``make signoff`` of its flow, which built both configurations from synthesis and wrote the hand-off views of both kits; release 1.0 was signed off by T25 and L12 and rebuilt by T28. The figures below are T30's unless a run is named, the runs are recorded in Runs, and the limits that remain are under `Open items`_.
+``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. T30, the ``make signoff`` of release 1.1's flow, built both configurations from synthesis, signed off the base on the installed kit and wrote the hand-off views of both kits; its late configuration failed one sign-off item, the port registers' skew (see `Open items`_). Release 1.0, signed off on both kits by T25 and L12 and rebuilt by T28, stays the signed-off release. The figures below are T30's unless a run is named, the runs are recorded in Runs, and the limits that remain are under `Open items`_.
 
 Outline
 -------
@@ -212,8 +212,9 @@ File                                                  Contents
 Open items
 ----------
 
-* The base passes every check of the sign-off command in both modes at every corner (T25: setup +0.021 ns at ss, hold +0.098 ns at ff, no slew, capacitance or antenna miss). The worst setup path runs from ``scan_in[3]`` through a hold delay cell into ``u_rx_arb2/rdata_reg[30]/SCD``, so the scan input's budget has little to spare.
-* The late kit passes every check of the sign-off command in both modes at every corner (L12: setup +0.076 ns at ss, hold +0.100 ns at ff, no slew, capacitance or antenna miss, the worst SRAM output at 23.91 fF). Its setup margin is thin, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
-* Global routing ends with overflow (53 in T20) at the south banks' pin edge.
-* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T25).
+* The base passes every check of the sign-off command in both modes at every corner (T30: setup +0.111 ns at ss, hold +0.066 ns at ff, no slew, capacitance or antenna miss). The worst hold path runs from ``scan_in[9]`` into ``u_rx_arb2/rdata_reg[18]/SCD``, and the registers on port paths lie within 0.488 ns of their mean arrival, against the bar of 0.5 ns.
+* The ``clk`` tree's mean arrival is 3.36 ns at ss, over the 3.0 ns that release 1.1 aimed at; the chip's tree must allow for the arrivals above.
+* On the late kit T30's build passes every check of the sign-off command but one (setup +0.178 ns at ss, hold +0.101 ns at ff, no slew, capacitance or antenna miss): the registers on port paths spread 0.552 ns from their mean arrival at ss in mode func, against 0.5 ns, with ``u_tx_ingress/slot_reg[2]`` 0.552 ns early. A chip that takes the late kit must allow for that spread on the ingress ports, or take release 1.0's late configuration (L12), which passed.
+* Global routing ends with overflow (113 in T30, 53 in T28) at the south banks' pin edge; detailed routing ends clean.
+* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T30).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.

@@ -12,19 +12,19 @@ lag,bench_m_axis_words_per_cycle,0.85
 lag,bench_steady_end_ns,111245
 lag,bench_steady_start_ns,32397
 lag,bench_tx_copies_per_block,1.093
-lag,cell_area_um2,826599
+lag,cell_area_um2,792997
 lag,core_area_um2,6.15774e+06
 lag,die_area_um2,6.26532e+06
 lag,excepted_endpoints,4886
 lag,exceptions,21
-lag,hold_slack_ns,0.098314
+lag,hold_slack_ns,0.066283
 lag,max_delays_ns,12.8
 lag,period_ns,12.8
-lag,power_mw,145.67
-lag,setup_slack_ns,0.021217
+lag,power_mw,138.763
+lag,setup_slack_ns,0.111329
 lag,synth_cells,48913
 lag,timed_endpoints,52696
-lag,wire_length_um,6.91503e+06
+lag,wire_length_um,6.80417e+06
 lag_late,bench_ack_errors,3
 lag_late,bench_block_cycles,30.81
 lag_late,bench_cycles,14203
@@ -38,16 +38,16 @@ lag_late,bench_m_axis_words_per_cycle,0.85
 lag_late,bench_steady_end_ns,111245
 lag_late,bench_steady_start_ns,32397
 lag_late,bench_tx_copies_per_block,1.093
-lag_late,cell_area_um2,867050
+lag_late,cell_area_um2,830664
 lag_late,core_area_um2,6.15774e+06
 lag_late,die_area_um2,6.26532e+06
 lag_late,excepted_endpoints,4886
 lag_late,exceptions,21
-lag_late,hold_slack_ns,0.100291
+lag_late,hold_slack_ns,0.101193
 lag_late,max_delays_ns,12.8
 lag_late,period_ns,12.8
-lag_late,power_mw,148.969
-lag_late,setup_slack_ns,0.07581
+lag_late,power_mw,141.896
+lag_late,setup_slack_ns,0.178048
 lag_late,synth_cells,50917
 lag_late,timed_endpoints,52696
-lag_late,wire_length_um,7.06968e+06
+lag_late,wire_length_um,6.91556e+06
