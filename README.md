@@ -25,7 +25,7 @@ T30, `make signoff FLOW_THREADS=7 THREADS=8` of the flow of fcd5238 with an empt
 | every sign-off group, both modes, every corner, both configurations | SIGNOFF PASS | SIGNOFF PASS for `lag`, SIGNOFF FAIL for `lag_late` (clocks) | SIGNOFF PASS | met in the base, failed in the late configuration |
 | own checks | pass | pass in the base; `late-check` passes in the late configuration | pass | met |
 
-Three targets of 1.1 are missed. The late configuration's port skew is a sign-off item and stands in `signoff/pending` as `lag_late:clocks`; the mean arrival and the overflow are the release's own targets and stand there under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read. The late port skew follows from the base's: its port registers spread 0.488 ns about their mean, and the late rules' heavier met1 to met3 stretch the tree's long nets (sign-off's mean arrival from 3.204 to 3.387 ns) and the spread with them (to 0.552 ns); nothing in the late chain balances port registers. The mean arrival is 3.36 ns: the tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and its upper nets routed heavier than their estimate (0.24 ns between the tree stage and the routed database). Fourteen trials of the tree (C16 to C29, Runs, Clock tree by script) led to it; the best reached 3.042 ns at the tree stage alone. Global routing ends with 113 overflows, in the same row of tiles at the south banks' top edge as 1.0's 53, on SRAM data nets; the tree's nets are not among them, and detailed routing ended with no violation.
+Three targets of 1.1 are missed, each under Status (Open) with its cause and on the pending list: the late configuration's port skew as `lag_late:clocks`, and the mean arrival and the overflow, which are the release's own targets, under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read. The trials of the tree are C16 to C29 in `runs/runs.rst` (Clock tree by script).
 
 ## Release 1.0
 
@@ -60,11 +60,10 @@ Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface
 In T30 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on T30's final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 768 flops, at least 832 bits through each), the chain order, the domain check (11,630 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. `make handoff` wrote the base's views. In T30's late branch every group passed but `clocks` (see Open), `late-check` passed (no banned cell, the count rejecting the base's 12,010; the eight SRAMs in the base's places) and `make late-handoff` wrote the late views.
 
 Open:
-- The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). The routed upper levels of the tree are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
+- The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). The tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, the best trial reached 3.042 ns at the tree stage alone (C28), and the routed upper levels are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
 - Global routing ends with 113 overflows (1.0: 53), against the release target of 53 or fewer (on the pending list). They lie in the row of tiles at the south banks' top edge on SRAM data nets, as 1.0's did, and detailed routing then ends clean. Their rise has not been traced to a cause.
-- The registers on port paths are 0.488 ns from their mean at their worst, against the sign-off bar of 0.5 ns.
 - The tree's balancing put 140 clock delay cells in (1.0: 78), although the clock network has 1,741 cells against 3,267.
-- The late configuration fails sign-off on one item, the port registers' skew (0.552 ns against 0.5 ns at ss in mode func, on the pending list as `lag_late:clocks`). The base's port registers sit 12 ps inside the bar, and the late chain has no step that balances them; a delay cell in front of the early ingress registers' clock pins, or a base with more margin, is the next thing to try. Its setup margin is +0.178 ns, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
+- The late configuration fails sign-off on one item, the port registers' skew (0.552 ns against 0.5 ns at ss in mode func, on the pending list as `lag_late:clocks`). The base's port registers sit 0.488 ns from their mean, 12 ps inside the bar; the late rules' heavier met1 to met3 stretch the tree's long nets (sign-off's mean arrival from 3.204 to 3.387 ns) and the spread with them, and the late chain has no step that balances port registers; a delay cell in front of the early ingress registers' clock pins, or a base with more margin, is the next thing to try. Its setup margin is +0.178 ns, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes. It changes little (T30: 55 buffers of design repair, 8 of setup repair and 18 hold cells, with 2,181 nets routed again), but the post-route repair is not the single scripted round with no whole-block repair that was planned.
 - The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
 - The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`.
