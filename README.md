@@ -63,7 +63,7 @@ Open:
 - The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). The tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, the best trial reached 3.042 ns at the tree stage alone (C28), and the routed upper levels are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
 - Global routing ends with 113 overflows (1.0: 53), against the release target of 53 or fewer (on the pending list). They lie in the row of tiles at the south banks' top edge on SRAM data nets, as 1.0's did, and detailed routing then ends clean. Their rise has not been traced to a cause.
 - The tree's balancing put 140 clock delay cells in (1.0: 78), although the clock network has 1,741 cells against 3,267.
-- The late configuration fails sign-off on one item, the port registers' skew (0.552 ns against 0.5 ns at ss in mode func, on the pending list as `lag_late:clocks`). The base's port registers sit 0.488 ns from their mean, 12 ps inside the bar; the late rules' heavier met1 to met3 stretch the tree's long nets (sign-off's mean arrival from 3.204 to 3.387 ns) and the spread with them, and the late chain has no step that balances port registers; a delay cell in front of the early ingress registers' clock pins, or a base with more margin, is the next thing to try. Its setup margin is +0.178 ns, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
+- The late configuration fails sign-off on one item, the port registers' skew (0.552 ns against 0.5 ns at ss in mode func, on the pending list as `lag_late:clocks`). The base's port registers sit 0.488 ns from their mean, 12 ps inside the bar; under the late rules the spread grew with the mean (sign-off's mean arrival from 3.204 to 3.387 ns), likely because their heavier met1 to met3 slow the tree's long nets most (reasoned, not traced path by path), and the late chain has no step that balances port registers; a delay cell in front of the early ingress registers' clock pins, or a base with more margin, is the next thing to try. Its setup margin is +0.178 ns, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes. It changes little (T30: 55 buffers of design repair, 8 of setup repair and 18 hold cells, with 2,181 nets routed again), but the post-route repair is not the single scripted round with no whole-block repair that was planned.
 - The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
 - The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`.
