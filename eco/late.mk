@@ -42,10 +42,10 @@ $(LATE_BUILD)/6_0_extract_max.spef: $(LATE_BUILD)/6_0_base.odb $(LATE_SRAM_FILES
 	@cat $(LATE_REPORTS)/base_late_timing.txt
 
 # banned cells, repair and reroute
-$(LATE_BUILD)/6_0_late.odb: $(LATE_BUILD)/6_0_extract_max.spef eco/late.tcl $(LATE_SETTINGS) $(FLOW_SDC)
+$(LATE_BUILD)/6_0_late.odb: $(LATE_BUILD)/6_0_extract_max.spef eco/late.tcl eco/port_balance.tcl $(LATE_SETTINGS) $(FLOW_SDC)
 	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_LATE="6_0_base 6_0_extract 6_0_late" \
 	  $(OPENROAD) eco/late.tcl > $(LATE_LOGS)/6_0_late.log 2>&1 || { tail -20 $(LATE_LOGS)/6_0_late.log; exit 1; }
-	@cat $(LATE_REPORTS)/6_0_late_changes.txt $(LATE_REPORTS)/6_0_late_swap_timing.txt $(LATE_REPORTS)/6_0_late_repair_timing.txt
+	@cat $(LATE_REPORTS)/6_0_late_changes.txt $(LATE_REPORTS)/6_0_late_port_balance.txt $(LATE_REPORTS)/6_0_late_swap_timing.txt $(LATE_REPORTS)/6_0_late_repair_timing.txt
 
 # The flow's own ECO rounds follow with the late views, each on the late
 # extraction of the routes before it, and repair the antennas too. As in

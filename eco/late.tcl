@@ -171,6 +171,14 @@ puts "late: $cells_split cells split, $cells_added cells added"
 read_parasitics
 report_stage_timing ${output}_swap
 
+# port registers
+# The late rules put registers on port paths more than sign-off's 500 ps
+# ahead of the mean clock arrival (T30); eco/port_balance.tcl gives their
+# clock drivers delay cells, and leaves the parasitics read again.
+source eco/port_balance.tcl
+set port_delays [balance_port_registers $reports/${output}_port_balance.txt read_parasitics]
+puts "late: $port_delays clock delay cells in front of early port registers"
+
 # SRAM outputs
 # The SRAM's Liberty limits each output to 27.56 fF. In L11 sign-off read
 # 27.62 fF at ss on u_rx_arb1/u_sram/u_macro/dout0[25], where the flow's
@@ -303,6 +311,7 @@ set report [open $reports/${output}_changes.txt w]
 puts $report "scan flops swapped   $flops_swapped"
 puts $report "cells split          $cells_split"
 puts $report "SRAM outputs buffered $sram_buffers"
+puts $report "clock delay cells    $port_delays"
 puts $report "cells added          $new_cells"
 puts $report "cells resized        $cells_resized"
 puts $report "cells moved          $cells_moved"
