@@ -68,9 +68,23 @@ endef
 $(eval $(call late_round,6_1_eco,6_0_late,6_1_extract))
 $(eval $(call late_round,6_2_eco,6_1_eco,6_2_extract))
 
+# slew repair
+# A net whose loads lie in clusters on both sides of its driver passes the
+# rounds' long-net step (T32: two scan enable nets, 18 pins over 1.5 ns at
+# ss), so a last stage splits every net still over its slew or capacitance
+# limit on the extraction of the second round's routes.
+$(LATE_BUILD)/6_3_extract_max.spef: $(LATE_BUILD)/6_2_eco.odb flow/extract.tcl
+	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_EXTRACT="6_2_eco 6_3_extract {}" LAG_EXTRACT_RC="$(RC_CORNERS)" \
+	  $(OPENROAD) flow/extract.tcl > $(LATE_LOGS)/6_3_extract.log 2>&1 || { tail -20 $(LATE_LOGS)/6_3_extract.log; exit 1; }
+
+$(LATE_BUILD)/6_3_slew.odb: $(LATE_BUILD)/6_3_extract_max.spef eco/late_slew.tcl $(LATE_SETTINGS) $(FLOW_SDC)
+	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_LATE_SLEW="6_2_eco 6_3_extract 6_3_slew" \
+	  $(OPENROAD) eco/late_slew.tcl > $(LATE_LOGS)/6_3_slew.log 2>&1 || { tail -20 $(LATE_LOGS)/6_3_slew.log; exit 1; }
+	@cat $(LATE_REPORTS)/6_3_slew_nets.txt $(LATE_REPORTS)/6_3_slew_before_timing.txt $(LATE_REPORTS)/6_3_slew_after_timing.txt
+
 # fill, final database and DEF
-$(LATE_BUILD)/6_final.odb: $(LATE_BUILD)/6_2_eco.odb flow/finish.tcl $(LATE_SETTINGS)
-	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_FINISH=6_2_eco $(OPENROAD) flow/finish.tcl > $(LATE_LOGS)/6_3_finish.log 2>&1 || { tail -20 $(LATE_LOGS)/6_3_finish.log; exit 1; }
+$(LATE_BUILD)/6_final.odb: $(LATE_BUILD)/6_3_slew.odb flow/finish.tcl $(LATE_SETTINGS)
+	$(LATE_ENV) LAG_SETTINGS=eco/late_settings.tcl LAG_FINISH=6_3_slew $(OPENROAD) flow/finish.tcl > $(LATE_LOGS)/6_3_finish.log 2>&1 || { tail -20 $(LATE_LOGS)/6_3_finish.log; exit 1; }
 	@grep -h "ANT-0002" $(LATE_LOGS)/6_3_finish.log
 
 $(LATE_BUILD)/6_final_max.spef: $(LATE_BUILD)/6_final.odb flow/extract.tcl
