@@ -54,8 +54,8 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
   dict set nets [get_full_name $net] $net
 }
 
-# Loads are halved at the median of the longer side of their box until each
-# group spans at most slew_cluster_span (width plus height).
+# Loads are split at the widest gap along the longer side of their box
+# until each group spans at most slew_cluster_span (width plus height).
 proc clusters {loads} {
   global slew_cluster_span
   set xs [lmap entry $loads {lindex $entry 1}]
@@ -65,9 +65,18 @@ proc clusters {loads} {
   if {$width + $height <= $slew_cluster_span || [llength $loads] < 2} {
     return [list $loads]
   }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 $half-1]] [clusters [lrange $sorted $half end]]]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set split 1
+  set widest -1.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted $i-1 $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $i
+    }
+  }
+  return [concat [clusters [lrange $sorted 0 $split-1]] [clusters [lrange $sorted $split end]]]
 }
 
 set report [open $reports/${output}_nets.txt w]
