@@ -415,7 +415,7 @@ Once the trees exist, ``clock_tree_built`` is set and the SDC is read again, so 
 Global routing
 ~~~~~~~~~~~~~~
 
-Signals route on met1 to met4 and the clock on met3 and met4, and supplies use met5 as well. Only met3 carries long horizontal wires, and the data of the four receive and four transmit banks cross the band to the lanes at the east end, so the band is short of horizontal tracks around the two windows. The router takes 0.5, 0.35, 0.1 and 0.05 of met1 to met4 away, so that the long wires leave met1 and met2 for met3 and met4. It runs ten congestion rounds and may end with overflow, which ``reports/groute_congestion.rpt`` marks tile by tile and the detailed router must clear. Timing is not repaired at this stage, because with overflow left the resizer's own incremental route stops on GRT-0232 (G9, G15). The overflow that is left lies mostly in the row of routing tiles that holds the south banks' pin edge, one wire each into a data pin (S1). Antennas are repaired here with ``repair_antennas`` (``sky130_fd_sc_hd__diode_2``, five passes, a ratio margin of 30%, congestion allowed), which breaks long wires with jumpers to the layer above first and adds diodes after. On S1's routes it took 2,433 violations to 12 in four minutes with 2,037 jumpers and 7,672 diodes (G16), so detailed routing starts with them.
+Signals route on met1 to met4 and the clock on met3 and met4, and supplies use met5 as well. Only met3 carries long horizontal wires, and the data of the four receive and four transmit banks cross the band to the lanes at the east end, so the band is short of horizontal tracks around the two windows. The router takes 0.5, 0.35, 0.1 and 0.05 of met1 to met4 away, so that the long wires leave met1 and met2 for met3 and met4. It runs ten congestion rounds and may end with overflow, which ``reports/groute_congestion.rpt`` marks tile by tile and the detailed router must clear. Timing is not repaired at this stage, because with overflow left the resizer's own incremental route stops on GRT-0232 (G9, G15). The overflow that is left lies mostly in the row of routing tiles that holds the south banks' pin edge, one wire each into a data pin (S1). Release 1.1's tree raised the count from 53 to 113 (T30), all but four in that row again. Release 1.0's tree stage and global route on the same scan database repeat T28's 53 (G20), with the same nets crossing the row and more guides over the banks than T30's, so the new tree adds no demand there; the two routes differ in which of the row's tiles, of vertical capacity 0 to 2, the router takes. ``global_route -grid_origin``, which would move the tile boundary above the banks' edge, did not move the grid (G21, G22; Runs, Overflow at the south banks' pin edge). Antennas are repaired here with ``repair_antennas`` (``sky130_fd_sc_hd__diode_2``, five passes, a ratio margin of 30%, congestion allowed), which breaks long wires with jumpers to the layer above first and adds diodes after. On S1's routes it took 2,433 violations to 12 in four minutes with 2,037 jumpers and 7,672 diodes (G16), so detailed routing starts with them.
 
 The kit's SRAM LEF states no antenna gate area, so ``check_antennas`` would pass any wire into an SRAM input. Make writes a run-time copy of the LEF, ``lib/sky130_sram_2kbyte_1rw1r_32x512_8_antenna.lef``, that gives every input pin an ``ANTENNAGATEAREA`` of 0.06 um2, and the stage sets the same figures on the master in the database before routing. The stage reports the antenna violations that are left on the global routes. Timing after global route uses the parasitics estimated from the routes.
 
