@@ -212,9 +212,9 @@ File                                                  Contents
 Open items
 ----------
 
-* The base passes every check of the sign-off command in both modes at every corner (T30: setup +0.111 ns at ss, hold +0.066 ns at ff, no slew, capacitance or antenna miss). The worst hold path runs from ``scan_in[9]`` into ``u_rx_arb2/rdata_reg[18]/SCD``, and the registers on port paths lie within 0.488 ns of their mean arrival, against the bar of 0.5 ns.
+* The base passes every check of the sign-off command in both modes at every corner (T30, and T34 on the same database: setup +0.111 ns at ss, hold +0.066 ns at ff, no slew, capacitance or antenna miss). The worst hold path runs from ``scan_in[9]`` into ``u_rx_arb2/rdata_reg[18]/SCD``, and the registers on port paths lie within 0.488 ns of the mean clock arrival of all registers, against the bar of 0.5 ns.
 * The ``clk`` tree's mean arrival is 3.36 ns at ss, over the 3.0 ns that release 1.1 aimed at; the chip's tree must allow for the arrivals above.
-* On the late kit T30's build passes every check of the sign-off command but one (setup +0.178 ns at ss, hold +0.101 ns at ff, no slew, capacitance or antenna miss): the registers on port paths spread 0.552 ns from their mean arrival at ss in mode func, against 0.5 ns, with ``u_tx_ingress/slot_reg[2]`` 0.552 ns early. A chip that takes the late kit must allow for that spread on the ingress ports, or take release 1.0's late configuration (L12), which passed.
+* On the late kit T34's build passes every check of the sign-off command (setup +0.136 ns at ss, hold +0.082 ns at ff, no slew, capacitance or antenna miss), with the registers on port paths within 0.389 ns of the mean clock arrival at ss, after the late ECO's 15 clock delay cells; without them T30's late build had them 0.552 ns from it.
 * Global routing ends with overflow (113 in T30, 53 in T28) at the south banks' pin edge; detailed routing ends clean.
 * DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T30).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.

@@ -4,72 +4,78 @@
 
 ![Routed layout](runs/routed.png)
 
-The picture is metal 1 to 5 of the final GDS of run T30 (`make signoff FLOW_THREADS=7 THREADS=8` of release 1.1's flow), drawn by `scripts/routed_picture.py` as `make routed-picture` does: met1 blue, met2 pink, met3 green, met4 orange, met5 violet. The SRAMs' own metal shows inside their outlines. The layout by unit after placement is `runs/place_units.png`, from an earlier run.
+The picture is metal 1 to 5 of the base's final GDS from run T30 (`make signoff FLOW_THREADS=7 THREADS=8` of release 1.1's base flow), which T32 and T34 kept, drawn by `scripts/routed_picture.py` as `make routed-picture` does: met1 blue, met2 pink, met3 green, met4 orange, met5 violet. The SRAMs' own metal shows inside their outlines. The layout by unit after placement is `runs/place_units.png`, from an earlier run.
 
-## Release 1.1 (not released: the late configuration fails one sign-off item)
+## Release 1.1
 
-The release 1.1 candidate is the commit on main that carries this README; its design and flow files are those of fcd5238, on which T30 ran, with the clock-arrival report's legend of 797fd1b. It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It also mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
+Release 1.1 is the commit on main that carries this README; its design and flow files are those of ff3553d, on which T34 ran. It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The late kit's ECO gains two steps: clock delay cells in front of the leaf buffers whose registers on port paths arrive too early (`eco/port_balance.tcl`), and a last stage that splits the nets still over their slew limit (`eco/late_slew.tcl`) (Integration notes, Late kit). The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
 
-T30, `make signoff FLOW_THREADS=7 THREADS=8` of the flow of fcd5238 with an empty home folder and a new build folder (from 13:31 UTC on 25 December; the base's sign-off ended at 16:36 and the late sign-off at 18:58), built both configurations and signed off the base: SIGNOFF PASS for `lag` (29 groups passed), and `signoff run --release` on its build folder (T31) read SIGNOFF PASS for `lag` (30 groups, the record 28 of 28). The late configuration failed one item: SIGNOFF FAIL for `lag_late`, 29 groups passed and `clocks` failed on the port registers' skew, 0.552 ns at ss in mode func against the bar of 0.5 ns (`u_tx_ingress/slot_reg[2]/CLK` at 2.835 ns against a mean of 3.387 ns, 11 of 727 port registers over). `make signoff` therefore ended with a non-zero status. T31's release run of `lag_late` failed on the same item (30 groups passed, the record 28 of 28). The miss stands on the pending list as `lag_late:clocks`, so release 1.1 is not released, and release 1.0 stays the signed-off release of both configurations. The commits after fcd5238 change the records, the documents, the clock-arrival report's legend, `runs/signoff.csv` and the pending list, and no input of a flow stage.
+Both configurations are signed off:
 
-| Figure | Release 1.0 | Release 1.1 (T30) | Target of 1.1 | Result |
+- T34, `make signoff FLOW_THREADS=7 THREADS=8` of ff3553d, read SIGNOFF PASS for `lag` (29 groups) and SIGNOFF PASS for `lag_late` (30 groups), every own check passing, and wrote the hand-off views of both; make ended with status 0.
+- T33 (`lag`, on T32's build folder, whose base T34 kept) and T35 (`lag_late`, on T34's), `signoff run --release`, read SIGNOFF PASS for both, each with its record group passing.
+
+T34 ran in the build folder of T30 and T32, so it did not build every stage itself. The base's stages found their inputs' digests as in T30, a `make signoff` of fcd5238 from an empty build folder and an empty home folder, and did not run; T34 signed off that base again. The late chain's stages up to the second ECO round are T32's (e9bd809, whose late files ff3553d keeps), and T34 ran the new slew stage, the fill, the extraction, the GDS, the late sign-off and the late checks. No `make signoff` of ff3553d has run from an empty build folder in one go.
+
+| Figure | Release 1.0 | Release 1.1 | Target of 1.1 | Result |
 |---|---|---|---|---|
-| `clk` mean register arrival at ss (own clock report) | 4.727 ns at T28's tree stage; not measured on its final database | 3.359 ns on the final database (spread 1.660 ns); 3.172 ns at the tree stage | 3.0 ns or less | missed, on the pending list |
-| port registers about their mean | within 500 ps | sign-off's port skew 0.488 ns in the base, 0.552 ns in the late configuration | within 500 ps (sign-off's clocks check) | met in the base, failed in the late configuration |
-| sign-off power, base | 145.67 mW | 138.76 mW | lower than 1.0 | met |
-| sign-off power, late | 148.97 mW | 141.90 mW | lower than 1.0 | met |
-| clock network's power (own power by group, tt, workload) | 25.12 mW, 3,267 cells, 78 delay cells (W1) | 18.86 mW, 1,741 cells, 140 delay cells | reported | 17.2% and 13.6% of the base total |
-| setup at sign-off, base / late | +0.021 / +0.076 ns | +0.111 / +0.178 ns | no lower than 1.0 | met |
-| hold at sign-off, base / late | +0.098 / +0.100 ns | +0.066 / +0.101 ns | more than +0.05 ns | met |
-| global route overflow | 53 | 113 | 53 or fewer | missed, on the pending list |
-| every sign-off group, both modes, every corner, both configurations | SIGNOFF PASS | SIGNOFF PASS for `lag`, SIGNOFF FAIL for `lag_late` (clocks) | SIGNOFF PASS | met in the base, failed in the late configuration |
-| own checks | pass | pass in the base; `late-check` passes in the late configuration | pass | met |
+| `clk` mean register arrival at ss (own clock report) | 4.727 ns at T28's tree stage; not measured on its final database | 3.359 ns on the final database (spread 1.660 ns); 3.172 ns at the tree stage (T30) | 3.0 ns or less | missed by three trees, on the pending list |
+| registers on port paths about the mean arrival (sign-off's clocks check, ss) | within 500 ps | 0.488 ns in the base (T30, T34), 0.389 ns in the late configuration (T34) | within 500 ps | met |
+| sign-off power, base | 145.67 mW | 138.76 mW (T34) | lower than 1.0 | met |
+| sign-off power, late | 148.97 mW | 142.02 mW (T34) | lower than 1.0 | met |
+| clock network's power (own power by group, tt, workload) | 25.12 mW, 3,267 cells, 78 delay cells (W1) | 18.86 mW, 1,741 cells, 140 delay cells (T30's base, which T34 kept) | reported | 17.2% and 13.6% of the base total |
+| setup at sign-off, base / late | +0.021 / +0.076 ns | +0.111 / +0.136 ns (T34) | no lower than 1.0 | met |
+| hold at sign-off, base / late | +0.098 / +0.100 ns | +0.066 / +0.082 ns (T34) | more than +0.05 ns | met |
+| global route overflow | 53 | 113 (T30) | 53 or fewer | missed by three trees, on the pending list |
+| every sign-off group, both modes, every corner, both configurations | SIGNOFF PASS | SIGNOFF PASS for both (T34), and with the release bars (T33, T35) | SIGNOFF PASS | met |
+| own checks | pass | pass in both configurations (T34) | pass | met |
 
-Three targets of 1.1 are missed, each under Status (Open) with its cause and on the pending list: the late configuration's port skew as `lag_late:clocks`, and the mean arrival and the overflow, which are the release's own targets, under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read. The trials of the tree are C16 to C29 in `runs/runs.rst` (Clock tree by script).
+Two targets of 1.1 are missed, each under Status (Open) with its best figure and what limits it, and on the pending list under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read: the mean arrival, which three trees missed (the builder's binary tree, the builder's tree with the gated nets driven by their gates, and the flow's own tree), and the overflow, which the trees of C13, C15 and T30 raised above 1.0's 53. The trials of the tree are C8 to C29 in `runs/runs.rst` (Clock tree depth, Clock tree by script); the late configuration's runs are T32 to T35 (Late configuration of release 1.1).
 
 ## Release 1.0
 
-Release 1.0 is commit 7846ad2, signed off in both configurations: base setup +0.021 ns and hold +0.098 ns at 145.67 mW, late kit setup +0.076 ns and hold +0.100 ns at 148.97 mW, global route overflow 53, the `clk` tree 4.73 ns deep at ss. T28, a clean `make signoff FLOW_THREADS=7 THREADS=8` of 7846ad2 (01:28 to 06:13 UTC on 25 December), rebuilt both configurations from synthesis with every recorded figure unchanged and the base's final DEF byte for byte that of T25, and `signoff run --release` on its build folder (T29) read SIGNOFF PASS for both. To rebuild it, check out 7846ad2 in a clean clone and run `make signoff FLOW_THREADS=7 THREADS=8` there (about 4 h 45 min on 15 cores); its README, records and `runs/signoff.csv` are those of that commit.
+Release 1.0 is commit 7846ad2, signed off in both configurations and superseded by release 1.1: base setup +0.021 ns and hold +0.098 ns at 145.67 mW, late kit setup +0.076 ns and hold +0.100 ns at 148.97 mW, global route overflow 53, the `clk` tree 4.73 ns deep at ss. T28, a clean `make signoff FLOW_THREADS=7 THREADS=8` of 7846ad2 (01:28 to 06:13 UTC on 25 December), rebuilt both configurations from synthesis with every recorded figure unchanged and the base's final DEF byte for byte that of T25, and `signoff run --release` on its build folder (T29) read SIGNOFF PASS for both. To rebuild it, check out 7846ad2 in a clean clone and run `make signoff FLOW_THREADS=7 THREADS=8` there (about 4 h 45 min on 15 cores); its README, records and `runs/signoff.csv` are those of that commit.
 
 ## Targets and results
 
-Base figures are T30's sign-off (`make signoff`: every group, both modes, three corners, `--record`), and the late kit's are the sign-off of T30's late branch. Both are in `runs/signoff.csv`, the worst base paths of each mode in `runs/t30_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Base figures are T34's sign-off of the base that T30 built (`make signoff`: every group, both modes, three corners, `--record`; every figure as in T30's), and the late kit's are T34's sign-off of the late chain. Both are in `runs/signoff.csv`, the worst base paths of each mode in `runs/t30_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
-| Target | Specification | Base (T30) | Late kit (T30) |
+| Target | Specification | Base (T34) | Late kit (T34) |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.111 ns at ss in mode func | met in both modes at every corner, worst +0.178 ns at ss |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.066 ns | met in both modes, worst +0.101 ns |
-| Clock-pin slew | 150 ps at tt | met, 133.8 ps at worst | met, 134.5 ps at worst |
-| Port registers about their mean arrival | 500 ps | met, 0.488 ns | **failed**, 0.552 ns at ss in mode func (11 of 727 port registers over; on the pending list) |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.111 ns at ss in mode func | met in both modes at every corner, worst +0.136 ns at ss |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.066 ns | met in both modes, worst +0.082 ns |
+| Clock-pin slew | 150 ps at tt | met, 133.8 ps at worst | met, 134.4 ps at worst |
+| Registers on port paths about the mean clock arrival | 500 ps | met, 0.488 ns at ss | met, 0.389 ns at ss |
 | Slew and capacitance | the library's limits | met, no pin over | met, no pin over |
 | Antennas | none | none | none |
 | DRC, LVS | clean | clean (SRAMs as black boxes, density not checked) | clean (same limits) |
 | Banned cells | none in the late kit | 12,010 in the base (`scripts/count_banned.tcl`) | 0 (`scripts/count_banned.tcl`, which rejects the base) |
 | Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | the same RTL, 30.81 |
-| Receive to acknowledgment | at most 5 cycles | worst 5 cycles in T30's workload run, 4 in the claim bench | the same RTL |
+| Receive to acknowledgment | at most 5 cycles | worst 5 cycles in T34's workload run, 4 in the claim bench | the same RTL |
 | Size | about 36,000 cells | 48,913 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,917 in the late kit's synthesis |
 | Starting utilization | 45%, 3:2 outline | 44.98%, core 3038.76 um by 2026.40 um, die 6,265,321 um2 (locked goal at most 6,348,000) | outline and pins frozen |
 | Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database, with its self-test | frozen |
 | Layers | signals met1 to met4, grid met4 and met5 | routing check clean | routing check clean, SRAMs in the base's places (`scripts/check_macros_frozen.tcl`) |
-| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.47 mV) at 138.8 mW | 0.32% (5.83 mV) at 141.9 mW |
+| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.47 mV) at 138.8 mW | 0.32% (5.84 mV) at 142.0 mW |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model and a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree and two ECO rounds, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), the sign-off of both configurations of release 1.0 with their release runs, and the sign-off of release 1.1's base with its release run.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model and a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree and two ECO rounds, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, port register balance and slew stage, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), and the sign-off of both configurations of release 1.0 and of release 1.1, each with its release runs.
 
-In T30 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on T30's final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 768 flops, at least 832 bits through each), the chain order, the domain check (11,630 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. `make handoff` wrote the base's views. In T30's late branch every group passed but `clocks` (see Open), `late-check` passed (no banned cell, the count rejecting the base's 12,010; the eight SRAMs in the base's places) and `make late-handoff` wrote the late views.
+In T34 every group of the sign-off command passed for both configurations in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals, and for the late configuration the frozen outline and pins as well. The own checks ran on the final databases and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 768 flops, at least 832 bits through each), the chain order, the domain check (11,630 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst), the power by group report's table check, the banned-cell count of the late configuration (0, rejecting the base's 12,010) and its frozen SRAM places (rejecting two moved banks). `make handoff` and `make late-handoff` wrote the views of both kits.
 
 Open:
-- The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). The tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, the best trial reached 3.042 ns at the tree stage alone (C28), and the routed upper levels are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
-- Global routing ends with 113 overflows (1.0: 53), against the release target of 53 or fewer (on the pending list). They lie in the row of tiles at the south banks' top edge on SRAM data nets, as 1.0's did, and detailed routing then ends clean. Their rise has not been traced to a cause.
-- The tree's balancing put 140 clock delay cells in (1.0: 78), although the clock network has 1,741 cells against 3,267.
-- The late configuration fails sign-off on one item, the port registers' skew (0.552 ns against 0.5 ns at ss in mode func, on the pending list as `lag_late:clocks`). The base's port registers sit 0.488 ns from their mean, 12 ps inside the bar; under the late rules the spread grew with the mean (sign-off's mean arrival from 3.204 to 3.387 ns), likely because their heavier met1 to met3 slow the tree's long nets most (reasoned, not traced path by path), and the late chain has no step that balances port registers; a delay cell in front of the early ingress registers' clock pins, or a base with more margin, is the next thing to try. Its setup margin is +0.178 ns, and the slot select paths from the scheduler through the transmit window to the lanes, which missed in L7 to L9, are the class to watch under the late rules.
+- No `make signoff` of release 1.1's final flow has run from an empty build folder in one go. T30 built the base from an empty build folder; T34 found its stages' inputs unchanged and signed it off again, and signed off the late chain that T32 and T34 built in the same folder (Release 1.1).
+- The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
+- Global routing ends with 113 overflows (1.0: 53), against the release target of 53 or fewer (on the pending list). They lie in the row of tiles at the south banks' top edge, whose tiles hold the data pins and a 0.8 um strip of each bank and have a vertical capacity of 0 to 2. Release 1.0's tree stage on the same scan database repeats 1.0's 53 (G20) with the same nets in that row and no fewer guides over the banks, so the new tree adds no demand there; which of the row's tiles the router uses differs between the runs (read from the guides and reports, not traced inside the router). `global_route -grid_origin` did not move the routing grid (G21, G22). Detailed routing then ends clean.
+- The tree's balancing put 140 clock delay cells in (1.0: 78), although the clock network has 1,741 cells against 3,267; the late ECO adds 15 more in front of leaf buffers.
+- The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain now splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off and a change would rebuild the base.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes. It changes little (T30: 55 buffers of design repair, 8 of setup repair and 18 hold cells, with 2,181 nets routed again), but the post-route repair is not the single scripted round with no whole-block repair that was planned.
 - The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
-- The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`.
+- The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`. The late configuration's worst paths were not written out.
 - Two mutants survive the bench, and the sign-off's mutants group passes with them: 102, `out_slot` of transmit lane 2 loading at every serializer edge, and 105, `send_seq` of the scheduler without reset. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
 - DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density.
-- The ECO round's long-net step now passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
+- The ECO round's long-net step passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
 - The protocol models (`make model`, outside CI) pass (`doc/protocol_models.rst`).
 
 ## Use
