@@ -38,7 +38,7 @@ Release 1.0 is commit 7846ad2, signed off in both configurations and superseded 
 
 ## Targets and results
 
-Base figures are T34's sign-off of the base that T30 built (`make signoff`: every group, both modes, three corners, `--record`; every figure as in T30's), and the late kit's are T34's sign-off of the late chain. Both are in `runs/signoff.csv`, the worst base paths of each mode in `runs/t30_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Base figures are T34's sign-off of the base that T30 built (`make signoff`: every group, both modes, three corners, `--record`; every figure as in T30's), and the late kit's are T34's sign-off of the late chain. Both are in `runs/signoff.csv`, the worst base paths of each mode in `runs/t30_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Base (T34) | Late kit (T34) |
 |---|---|---|---|
@@ -72,7 +72,7 @@ Open:
 - The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain now splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off and a change would rebuild the base.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes. It changes little (T30: 55 buffers of design repair, 8 of setup repair and 18 hold cells, with 2,181 nets routed again), but the post-route repair is not the single scripted round with no whole-block repair that was planned.
 - The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
-- The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`. The late configuration's worst paths were not written out.
+- The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`. In the late configuration (T34) the worst setup path (+0.136 ns at ss) runs from `u_regs/link_enable_reg` into `u_rx_lane1/block_end_valid_reg`, and the worst hold path (+0.082 ns at ff) is the base's, from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD` (`runs/t34_late_*.txt`).
 - Two mutants survive the bench, and the sign-off's mutants group passes with them: 102, `out_slot` of transmit lane 2 loading at every serializer edge, and 105, `send_seq` of the scheduler without reset. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
 - DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density.
 - The ECO round's long-net step passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
