@@ -84,7 +84,10 @@ foreach entry $passed_over {
   puts $report "passed over: $entry"
 }
 set buffers 0
-set new_cells {}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] 1
+}
 global_route -start_incremental
 dict for {name net} $nets {
   set loads [lmap pin [sta::net_load_pins $net] {
@@ -112,7 +115,7 @@ puts "late_slew: [dict size $nets] nets over their limits, $buffers buffers inse
 # that none abuts a cell with which it could break npc.2.
 set new_insts {}
 foreach inst [$block getInsts] {
-  if {[string match ${tag}_* [$inst getName]]} {
+  if {![dict exists $old_insts [$inst getName]]} {
     lappend new_insts $inst
   }
 }
@@ -145,7 +148,12 @@ foreach inst $new_insts {
     }
   }
 }
-puts "late_slew: [clear_wires $touched] nets routed again"
+# clear_wires also takes the wires off every net that carries an extension
+# point (about 1,550 in T34), so with no buffer it would leave those nets
+# cleared and unrouted; it runs only when there is something to route.
+if {$buffers} {
+  puts "late_slew: [clear_wires $touched] nets routed again"
+}
 global_route -end_incremental -allow_congestion
 if {$buffers} {
   detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1

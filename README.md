@@ -8,7 +8,7 @@ The picture is metal 1 to 5 of the base's final GDS from run T30 (`make signoff 
 
 ## Release 1.1
 
-Release 1.1 is the commit on main that carries this README; its design and flow files are those of ff3553d, on which T34 ran. It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The late kit's ECO gains two steps: clock delay cells in front of the leaf buffers whose registers on port paths arrive too early (`eco/port_balance.tcl`), and a last stage that splits the nets still over their slew limit (`eco/late_slew.tcl`) (Integration notes, Late kit). The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
+Release 1.1 is the commit on main that carries this README; its design and flow files are those of ff3553d, on which T34 ran, but for a mended `eco/late_slew.tcl`, whose stage writes the same database as T34's on T34's input (V2; Runs, Late configuration of release 1.1). It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The late kit's ECO gains two steps: clock delay cells in front of the leaf buffers whose registers on port paths arrive too early (`eco/port_balance.tcl`), and a last stage that splits the nets still over their slew limit (`eco/late_slew.tcl`) (Integration notes, Late kit). The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
 
 Both configurations are signed off:
 
