@@ -76,6 +76,7 @@ Open:
 - Two mutants survive the bench, and the sign-off's mutants group passes with them: 102, `out_slot` of transmit lane 2 loading at every serializer edge, and 105, `send_seq` of the scheduler without reset. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
 - DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density.
 - The ECO round's long-net step passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
+- The flow's clock report (`scripts/clock_report.tcl`, `make clock-arrivals`) undercounts the registers on port paths: it keeps one path to each output, so it finds 431 where sign-off finds 727 (T30's late database). Its port-register figures in the runs record and the integration notes carry that; the port skew that is signed off is sign-off's own. The report is an input of the tree stage's digest and is unchanged.
 - The protocol models (`make model`, outside CI) pass (`doc/protocol_models.rst`).
 
 ## Use
