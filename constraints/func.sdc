@@ -117,7 +117,8 @@ set_max_delay 12.8 -ignore_clock_latency -from $apb_held -to [get_clocks clk]
 set_false_path -hold -from $apb_held -to [get_clocks clk]
 
 # Read data are loaded with the acknowledge and held until the next request,
-# and the APB side takes them only after its synchronized acknowledge.
+# with no reset, so a core reset does not change them either. The APB side
+# takes them only after its synchronized acknowledge.
 set_max_delay 12.8 -ignore_clock_latency -from $core_held -to [get_clocks pclk]
 set_false_path -hold -from $core_held -to [get_clocks pclk]
 

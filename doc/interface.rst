@@ -318,7 +318,7 @@ APB ports
      - out
      - Error, valid with ``apb_pready``.
 
-The interface follows APB3. Registers at 0x000 to 0x0FF are in the APB domain and end the access in its first access cycle. Registers at 0x100 and above are in the core domain. Such an access crosses by a four-phase request and acknowledge handshake and ends after a few cycles of both clocks (at most 12 ``pclk`` cycles at the nominal clocks). If the core domain is seen in reset when the access begins, or while it waits, the access ends at once with ``apb_pslverr`` set and has no effect. The core ignores a request that is already raised when its own reset ends.
+The interface follows APB3. Registers at 0x000 to 0x0FF are in the APB domain and end the access in its first access cycle. Registers at 0x100 and above are in the core domain. Such an access crosses by a four-phase request and acknowledge handshake and ends after a few cycles of both clocks (at most 12 ``pclk`` cycles at the nominal clocks). If the core domain is seen in reset when the access begins, or while it waits, the access ends at once with ``apb_pslverr`` set and has no effect. An access that begins in the first two ``pclk`` cycles after the APB domain leaves reset waits until the state of the core domain has been seen. A read that the core performed before a core reset began can still end without ``apb_pslverr`` in the first ``pclk`` cycles of that reset, and it then returns the value that the register held when it was read. The core ignores a request that is already raised when its own reset ends.
 
 Register map
 ~~~~~~~~~~~~
@@ -345,7 +345,7 @@ Register map
      - ``APB_STATUS``
      - RO
      - 
-     - Bit 0: the core domain is in reset, as seen from the APB domain.
+     - Bit 0: the core domain is in reset, as seen from the APB domain. It reads 1 in the first two ``pclk`` cycles after the APB domain leaves reset.
    * - 0x100
      - ``CTRL``
      - RW

@@ -248,7 +248,7 @@ Every exception bounds a path rather than removing it. Each ``set_max_delay`` is
      - held by the handshake from the rise of the request until the acknowledge returns, and read by the core only after its synchronized request (the held write data drive ``tm_wdata`` directly, and synthesis names their register after it)
    * - from ``u_regs/core_rdata_reg*`` to ``pclk``
      - func
-     - held from the acknowledge until the next request, and read by the APB side only after its synchronized acknowledge
+     - held from the acknowledge until the next request, through a core reset as well, and read by the APB side only after its synchronized acknowledge
    * - ``clk`` to ``u_regs/u_core_reset_stretch/sync_stage_reg*/RESET_B``
      - func
      - the synchronized core reset clears the pclk-side reset synchronizer, whose release is synchronized there

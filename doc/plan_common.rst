@@ -46,7 +46,7 @@ The slave decodes the address in the setup cycle and registers ``apb_pready``, `
      - 2
    * - Unmapped address
      - 2, with ``apb_pslverr``
-   * - Core register while ``APB_STATUS`` bit 0 is 1
+   * - Core register while the core domain is seen in reset
      - 2, with ``apb_pslverr``
    * - Core register, handshake idle
      - 6 to 8
@@ -62,14 +62,14 @@ Core reset
 
 The core reset reaches ``pclk`` through two stages. A reset synchronizer on ``pclk`` (``u_core_reset_stretch``) is cleared asynchronously by the core reset and releases two ``pclk`` edges after it, so that a short core reset is never missed. A bit synchronizer (``u_core_ready_sync``) then gives ``core_ready``, which the state machine reads. ``APB_STATUS`` bit 0 is the inverse of ``core_ready``. It becomes 1 within 3 ``pclk`` edges after the core reset is asserted and returns to 0 between 4 and 6 ``pclk`` edges after the core reset ends.
 
-A core-domain access that starts while ``core_ready`` is 0 ends in its first access cycle with ``apb_pslverr``. An access that is waiting for ``acknowledge`` when ``core_ready`` falls ends in the next cycle with ``apb_pslverr``, and ``request`` falls with it. Its read data are 0.
+A core-domain access that starts while ``core_ready`` is 0 ends in its first access cycle with ``apb_pslverr``. An access that is waiting for ``acknowledge`` when ``core_ready`` falls ends in the next cycle with ``apb_pslverr``, and ``request`` falls with it. Its read data are 0. A read that the core performed just before its reset can instead be seen acknowledged first. It then ends without ``apb_pslverr`` and returns the value read, because ``core_rdata`` is not cleared by the core reset.
 
 The request synchronizer and the edge detector on ``clk`` come out of reset at 1. A request that is still high when the core reset ends therefore gives no rising edge and is never performed. An access that ends with ``apb_pslverr`` has no effect provided ``rst_n`` is held low for at least 80 ns (four ``pclk`` cycles). The APB side can raise a request up to 3 ``pclk`` edges (60 ns) after the core reset begins, before it sees that reset, and such a request must still be high when the synchronized core reset ends so that the core ignores it. A shorter ``rst_n`` pulse can let the core perform such an access after its reset while the APB side reports ``apb_pslverr``.
 
 APB reset
 ~~~~~~~~~
 
-``presetn`` clears the state machine, ``request``, ``SCRATCH`` and the APB outputs. It does not clear the held address, data and direction. Both synchronizers on ``pclk`` come out of reset at 1, so ``APB_STATUS`` bit 0 reads 0 for the first two cycles and the state machine waits for ``acknowledge`` to be seen low before it loads the held registers again. For the first four cycles after an APB reset no request is raised at all. A request that the APB reset cut short is therefore either performed by the core with the held values or not seen at all, and a later access cannot change the held registers while the core may still be taking them. The read data of the interrupted access are lost, and the core domain keeps every register value.
+``presetn`` clears the state machine, ``request``, ``SCRATCH`` and the APB outputs. It does not clear the held address, data and direction. The acknowledge synchronizer comes out of reset at 1, so the state machine waits for ``acknowledge`` to be seen low before it loads the held registers again. The core-ready synchronizer comes out of reset at 0, so ``APB_STATUS`` bit 0 reads 1 for the first two cycles, until the state of the core reset has passed it. A core-register access in those two cycles waits for that instead of ending with ``apb_pslverr``. For the first four cycles after an APB reset no request is raised at all. A request that the APB reset cut short is therefore either performed by the core with the held values or not seen at all, and a later access cannot change the held registers while the core may still be taking them. The read data of the interrupted access are lost, and the core domain keeps every register value.
 
 Core registers
 ~~~~~~~~~~~~~~
@@ -107,7 +107,7 @@ Clock-domain crossings
      - ``apb_prdata``
      - qualified by ``acknowledge_sync`` from ``u_acknowledge_sync``
 
-The held registers are stable from at least one ``clk`` cycle before ``request_rise`` until ``acknowledge`` is seen low, and ``core_rdata`` is stable from the edge that raises ``acknowledge`` until the next request. The qualified paths therefore need a maximum delay of one period of the receiving clock, 12.8 ns into ``clk`` and 20 ns into ``pclk``, without clock skew.
+The held registers are stable from at least one ``clk`` cycle before ``request_rise`` until ``acknowledge`` is seen low, and ``core_rdata`` is stable from the edge that raises ``acknowledge`` until the next request. ``core_rdata`` has no reset, so a core reset does not change it either. The qualified paths therefore need a maximum delay of one period of the receiving clock, 12.8 ns into ``clk`` and 20 ns into ``pclk``, without clock skew.
 
 Tone map (``lag_tonemap``)
 --------------------------

@@ -133,7 +133,7 @@ A global tick divides ``RESEND_TIMEOUT`` (values below 4 act as 4) into quarters
 Scheduler
 ---------
 
-The scheduler decides in a cycle where no take was registered in either of the two previous cycles, the link has been enabled for at least one cycle, at least one lane can take a block and a block is available. A lane can take a block when it asks for one and its capacity is not 0, both in the current cycle's ``lane_capacity`` and in the scheduler's registered copy. The winner is the lane with the highest ``credit + capacity``, the lowest-numbered on a tie. The credits are updated in the cycle after the take: every lane that could take a block adds its capacity, and the winner subtracts the sum of those capacities. Credits are 12-bit signed numbers, cleared while the link is disabled. With four lanes of at most 255 they stay within plus or minus 765.
+The scheduler decides in a cycle where no take was registered in either of the two previous cycles, the link has been enabled for at least one cycle, at least one lane can take a block and a block is available. A lane can take a block when it asks for one and its capacity in the current cycle's ``lane_capacity`` is not 0. The winner is the lane with the highest ``credit + capacity``, the lowest-numbered on a tie, from the capacities of the deciding cycle. The credits are updated in the cycle after the take: every lane that could take a block adds its capacity of the deciding cycle, and the winner subtracts the sum of those capacities. Credits are 12-bit signed numbers, cleared while the link is disabled. With four lanes of at most 255 they stay within plus or minus 765.
 
 The oldest block never sent is ``send_seq``, which is loaded from ``TX_START`` when the link rises and advances with each new block given to a lane. A block is offered when ``send_seq`` lies between ``tx_base`` and ``tx_next - 1``, its slot is pending and ``send_seq - ack_limit`` is below 64. The offer is registered, so it refers to ``send_seq`` of the previous cycle. A slot at ``send_seq`` that is freed before it was ever sent is passed over, and ``send_seq`` is moved to ``tx_base`` when an acknowledgment moves ``tx_base`` past it. Each take of a resend candidate pulses ``event_resend``.
 

@@ -159,8 +159,10 @@ module lag_regs
     .rst_n_out (core_released)
   );
 
+  // core_ready comes out of an apb reset at 0, so the core reads as in reset
+  // until its state has crossed, and core accesses wait for apb_settle[1]
   lag_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_ready_sync (
     .clk   (pclk),
     .rst_n (presetn),
@@ -222,7 +224,7 @@ module lag_regs
               if (apb_pwrite && (apb_paddr[3:2] == 2'b01)) begin
                 scratch <= apb_pwdata;
               end
-            end else if (!select_core || !core_ready) begin
+            end else if (!select_core || (!core_ready && apb_settle[1])) begin
               apb_pready <= 1'b1;
               apb_pslverr <= 1'b1;
               apb_prdata <= '0;
@@ -236,7 +238,7 @@ module lag_regs
         end
 
         APB_WAIT_ACK_LOW: begin
-          if (!core_ready) begin
+          if (!core_ready && apb_settle[1]) begin
             apb_state <= APB_IDLE;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
@@ -411,10 +413,10 @@ module lag_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (request_rise) begin
+  // no reset, because the apb side can still take the word for a few pclk
+  // edges after a core reset begins
+  always_ff @(posedge clk) begin
+    if (request_rise) begin
       core_rdata <= core_read_value;
     end
   end

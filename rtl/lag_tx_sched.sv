@@ -73,7 +73,6 @@ module lag_tx_sched
 
   // lanes that can take a block
   logic [LANES-1:0]             eligible;
-  logic [LANES-1:0][7:0]        capacity_q;
   logic signed [LANES-1:0][11:0] credit;
   logic signed [LANES-1:0][11:0] credit_sum;
   logic [9:0]                   total;
@@ -85,9 +84,10 @@ module lag_tx_sched
   always_comb begin
     total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = block_request[lane] & (lane_capacity[lane] != '0) & (capacity_q[lane] != '0);
+      eligible[lane] = block_request[lane] & (lane_capacity[lane] != '0);
+      credit_sum[lane] = credit[lane] + 12'(lane_capacity[lane]);
       if (eligible[lane]) begin
-        total = total + 10'(capacity_q[lane]);
+        total = total + 10'(lane_capacity[lane]);
       end
     end
   end
@@ -117,6 +117,7 @@ module lag_tx_sched
   logic                         settling;
   logic [LANES-1:0]             update_eligible;
   logic [LANES-1:0]             update_wins;
+  logic signed [LANES-1:0][11:0] update_sum;
   logic [9:0]                   update_total;
 
   assign decide = link_on & ~take_valid & ~settling & (eligible != '0) & (resend_valid | send_ready);
@@ -128,21 +129,19 @@ module lag_tx_sched
       update_eligible <= '0;
       update_wins <= '0;
       update_total <= '0;
-      capacity_q <= '0;
+      update_sum <= '0;
       credit <= '0;
-      credit_sum <= '0;
     end else begin
       settling <= take_valid;
       update_eligible <= decide ? eligible : '0;
       update_wins <= wins;
       update_total <= total;
-      capacity_q <= lane_capacity;
+      update_sum <= credit_sum;
       for (int lane = 0; lane < LANES; lane++) begin
-        credit_sum[lane] <= credit[lane] + 12'(capacity_q[lane]);
         if (!link_enable) begin
           credit[lane] <= '0;
         end else if (update_eligible[lane]) begin
-          credit[lane] <= update_wins[lane] ? credit_sum[lane] - 12'(update_total) : credit_sum[lane];
+          credit[lane] <= update_wins[lane] ? update_sum[lane] - 12'(update_total) : update_sum[lane];
         end
       end
     end

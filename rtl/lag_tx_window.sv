@@ -301,7 +301,7 @@ module lag_tx_window
           ack_limit <= align_base;
         end
       end
-      tx_window_full <= tx_held == 7'd64;
+      tx_window_full <= link_on & (tx_held == 7'd64);
       event_ack_error <= apply & base_beyond;
     end
   end

@@ -83,7 +83,7 @@ reason = "address, direction and write data are held in the APB domain from the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata_reg"]
-reason = "read data is held in the core domain from the acknowledgment until the next request"
+reason = "read data is held in the core domain from the acknowledgment until the next request, and has no reset, so a core reset does not change it"
 
 [[crossing]]
 scheme = "reset"
