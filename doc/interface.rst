@@ -103,7 +103,7 @@ Host receive stream (``m_axis``)
      - in
      - The MAC takes the word.
 
-Blocks are passed to the MAC in sequence order, starting at ``RX_START``, each exactly once. The words of a block are its valid words only. A block whose end-of-frame flag is set ends with ``m_axis_tlast``. With ``m_axis_tready`` held at 1 and the next block already received, the stream gives one word per cycle, across block boundaries too.
+Blocks are passed to the MAC in sequence order, starting at ``RX_START``, each exactly once. The words of a block are its valid words only. A block whose end-of-frame flag is set ends with ``m_axis_tlast``. With ``m_axis_tready`` held at 1, the stream gives one word per cycle within a block, and across a block boundary when the next block's last halfword was transferred at least 10 cycles before the last word of the block ahead of it. More is needed when the words of that block wait for a buffer bank, as they can behind other lanes' words or behind a run of one-word blocks on ``m_axis`` (see `Requests that meet`_).
 
 When the link is disabled or the core is reset, ``m_axis_tvalid`` falls in the next cycle even if the word was not taken, and the MAC discards the partial frame.
 
@@ -149,7 +149,7 @@ There are four lanes. Lanes 0 and 1 are band A, spatial streams 0 and 1. Lanes 2
 A halfword is transferred at a rising edge of ``clk`` where valid and ready of its lane are both 1. The lane ports have no logic between pin and register, which sets two rules:
 
 - The transmit output registers load only in cycles where ``lane_tx_ready`` is 1. The PHY must therefore raise ``lane_tx_ready`` whenever it can take a halfword, whether or not ``lane_tx_valid`` is 1. A PHY that waits for ``lane_tx_valid`` before it raises ready stalls the lane for good. ``lane_tx_valid`` may fall between halfwords of a block. While ``lane_tx_ready`` is 0, ``lane_tx_valid``, ``lane_tx_first`` and ``lane_tx_data`` all hold.
-- ``lane_rx_ready`` is a registered almost-full flag. The PHY may send while it is 1 and need not wait for it otherwise. It is 1 outside reset unless the lane's queue is nearly full, and it may change in any cycle.
+- ``lane_rx_ready`` is a registered almost-full flag. The PHY may send while it is 1 and need not wait for it otherwise. It is 1 from the third ``clk`` edge after ``rst_n`` rises unless the lane's queue is nearly full, and it may change in any cycle.
 
 ``lane_rx_first`` and ``lane_rx_data`` are read only in transfers, so they may hold any value while ``lane_rx_valid`` is 0.
 
@@ -168,7 +168,7 @@ A block is 68 halfwords on a lane, always, whatever its word count.
    * - 1
      - Bits 5 to 0: valid word count, 1 to 32. Bit 6: end of frame. Bits 9 and 8: byte count of the last valid word, minus 1. Bits 15 to 10 and bit 7: 0.
    * - 2 to 65
-     - Payload. Word w is halfword 2w+2 (bits 15 to 0) followed by halfword 2w+3 (bits 31 to 16). Words at or beyond the valid count are sent as 0.
+     - Payload. Word w is halfword 2w+2 (bits 15 to 0) followed by halfword 2w+3 (bits 31 to 16). Words at or beyond the valid count are sent as 0. Bytes of the last valid word beyond its byte count may hold any value.
    * - 66, 67
      - Frame check sequence, bits 15 to 0 then bits 31 to 16.
 
@@ -214,7 +214,7 @@ Acknowledgment input (``ack_in``)
      - Acknowledgment valid.
    * - ``ack_in_ready``
      - out
-     - 1 from the first cycle after the core domain leaves reset until the next core reset, so back-to-back acknowledgments never stall.
+     - 1 from the third ``clk`` edge after ``rst_n`` rises until the next core reset, so back-to-back acknowledgments never stall.
 
 An acknowledgment is applied as a whole. With ``d = base - tx_base`` and ``n = tx_next - tx_base``, both modulo 65536:
 
@@ -224,7 +224,7 @@ An acknowledgment is applied as a whole. With ``d = base - tx_base`` and ``n = t
 
 In the first two cases, bit i frees the block whose sequence is exactly ``base + i``, if that block is held. A held block whose sequence lies at or beyond ``base + 64`` is not changed. ``tx_base`` then moves past every freed block, and the slots become free for new blocks.
 
-An acknowledgment is applied in the third cycle after its transfer. It frees a block for good: a freed block is never sent again, and a copy in progress ends with the inverted frame check sequence. When an acknowledgment frees the block that a lane is given in the same cycle, the lane still sends the copy and ends it with the inverted frame check sequence.
+An acknowledgment is applied in the third cycle after its transfer. It counts a block as held when the block's closing word was accepted on ``s_axis`` at or before the edge that transfers the acknowledgment. It frees a block for good: a freed block is never sent again, and a copy in progress ends with the inverted frame check sequence. When an acknowledgment frees the block that a lane is given in the same cycle, the lane still sends the copy and ends it with the inverted frame check sequence.
 
 Receive protocol
 ----------------
@@ -265,7 +265,7 @@ Acknowledgment output (``ack_out``)
      - in
      - The peer takes the acknowledgment.
 
-A new acknowledgment is made valid after each change of ``rx_base`` or of the received set, after each duplicate header, and ``ACK_INTERVAL`` cycles after the last transfer while the link is enabled (never, with ``ACK_INTERVAL`` at 0). While ``ack_out_valid`` is 1 and ``ack_out_ready`` is 0 the value is held. When it is taken and a newer reason is pending, the latest state is loaded. With ``ack_out_ready`` at 1, a block's bit is set in ``ack_out_bitmap`` at most 5 cycles after the transfer of the block's last halfword, and ``ack_out_valid`` is 1 with it.
+A new acknowledgment is made valid after each change of ``rx_base`` or of the received set, after each duplicate header, and ``ACK_INTERVAL`` cycles after the last transfer while the link is enabled (never, with ``ACK_INTERVAL`` at 0). An unchanged value may also be made valid again. While ``ack_out_valid`` is 1 and ``ack_out_ready`` is 0 the value is held. When it is taken and a newer reason is pending, the latest state is loaded. With ``ack_out_ready`` at 1, a block's bit is set in ``ack_out_bitmap`` at most 5 cycles after the transfer of the block's last halfword, and ``ack_out_valid`` is 1 with it.
 
 Each value is the state at one instant, so the bitmap and base of one transfer always agree.
 
@@ -370,7 +370,7 @@ Register map
      - ``RESEND_TIMEOUT``
      - RW
      - 0x0400
-     - Bits 15 to 0: resend timeout in core cycles. Values below 4 act as 4.
+     - Bits 15 to 0: resend timeout in core cycles. Values below 4 act as 4. A new value applies from the end of the quarter of the old value in progress.
    * - 0x114
      - ``ACK_INTERVAL``
      - RW
@@ -422,7 +422,7 @@ Register map
      - 0
      - Capacities of lanes 0 to 3 in interval k, one byte each, lane 0 in bits 7 to 0.
 
-``RX_STATE`` names ``ack_limit`` although it belongs to the transmit side, because it is the send limit that the peer sets.
+``RX_STATE`` names ``ack_limit`` although it belongs to the transmit side, because it is the send limit that the peer sets. While ``LINK_EN`` is 0, ``TX_STATE`` and ``RX_STATE`` keep the values they had when it was cleared.
 
 Where an APB write and a core update meet on one register in the same core cycle, the write wins: a counter cleared in the cycle of an event does not count that event.
 

@@ -58,7 +58,7 @@ The row fields are written once, as a whole, when the block closes, through one 
 Acknowledgment path
 -------------------
 
-An acknowledgment goes through three stages and is applied in the third cycle after its transfer.
+An acknowledgment goes through three stages. The port stage registers it at its transfer edge, which ends cycle 0. The align stage works in cycle 1 and the apply stage in cycle 2, whose closing edge loads the results, so the acknowledgment takes effect in cycle 3, the third cycle after its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ An acknowledgment goes through three stages and is applied in the third cycle af
      - Work
    * - port
      - transfer edge
-     - ``ack_in_bitmap``, ``ack_in_base`` and ``ack_in_valid`` are registered with no logic in front. The base is registered twice, once for the rotator and range selects and once, with a reset, for the distance compare. ``ack_in_ready`` is a register that is 1 outside reset. The valid is qualified by a registered copy of ``ack_in_ready`` in the next stage.
+     - ``ack_in_bitmap``, ``ack_in_base`` and ``ack_in_valid`` are registered with no logic in front. The base is registered twice, once for the rotator and range selects and once, with a reset, for the distance compare. ``ack_in_ready`` is a register that rises at the third ``clk`` edge after ``rst_n`` rises, the first edge after the synchronized reset ends. The valid is qualified by a registered copy of ``ack_in_ready`` in the next stage.
    * - align
      - 1
      - The bitmap is rotated by ``base[5:0]`` into slot order. The distance ``m = tx_next - base`` is classed as near (below 64) or far (64 to 127), and the ring range R from slot ``tx_next % 64`` up to slot ``base % 64`` (all slots when they are equal) is decoded. Both masks ``R | rotated`` and ``R & rotated`` are registered with the class and the 16-bit distance.
@@ -78,7 +78,7 @@ An acknowledgment goes through three stages and is applied in the third cycle af
 
 The masks follow from the offset of a held slot from ``tx_next``. With near distance, every held block below ``base`` lies in R and every held block from ``base`` on lies outside it, so the free mask is ``R | rotated``. With far distance (a stale acknowledgment whose ``base`` lies up to 127 behind ``tx_next``) only bitmap bits whose sequence can still be held lie in R, so the free mask is ``R & rotated``. At 128 or more, which includes every acknowledgment whose ``base`` lies after ``tx_next``, nothing is freed. Pending flags are 0 for every slot that is not held, so the masks need no comparison with ``tx_base``.
 
-The class of the interface (valid, stale, ignored) is found in the apply stage from the registered distance and ``n = tx_next - tx_base`` of that cycle. The distance is at most n for a valid acknowledgment, which sets ``ack_limit`` to ``base``. It is above ``n + 32768`` for an ignored one, which pulses ``event_ack_error``. Because the masks use ``tx_next`` and the class uses the ``tx_base`` register of the apply cycle, an acknowledgment in the apply stage needs no bypass into the align stage, and back-to-back acknowledgments are applied one per cycle. The one bypass is ``block_done``: a block closing in the align cycle is held when the apply stage runs, so the align stage uses ``tx_next + 1`` in that cycle, computed from a register for both boundaries and selected late.
+The class of the interface (valid, stale, ignored) is found in the apply stage from the registered distance and ``n = tx_next - tx_base`` of that cycle. The distance is at most n for a valid acknowledgment, which sets ``ack_limit`` to ``base``. It is above ``n + 32768`` for an ignored one, which pulses ``event_ack_error``. Because the masks use ``tx_next`` and the class uses the ``tx_base`` register of the apply cycle, an acknowledgment in the apply stage needs no bypass into the align stage, and back-to-back acknowledgments are applied one per cycle. The one bypass is ``block_done``. A block whose closing word was accepted at the transfer edge raises it in the align cycle and is held when the apply stage runs, so the align stage then uses ``tx_next + 1``, computed from a register for both boundaries and selected late. A block whose closing word is accepted at the next edge reaches the window in the apply cycle, and the acknowledgment neither frees it nor counts it as held.
 
 The apply stage has no rotate and no add. The start mask (slots at or above ``tx_base % 64``) and the upper ten bits of ``tx_base`` and of ``tx_base + 64`` are decoded and registered from the ``tx_base`` register, one cycle behind it. This is exact, because the slots between the previous and the current ``tx_base`` are never pending. Each search takes the first set slot at or above the start and otherwise the first set slot overall, and gives the sequence as the registered upper bits (plus one on a wrap) and the slot. The tx_base search runs over the remaining pending slots and gives ``tx_next`` when there are none. The resend search runs over the candidates: pending after the free mask, sent, age 5, and not the slot in ``take_mask`` (the registered take of this cycle).
 
