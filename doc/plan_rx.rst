@@ -118,7 +118,9 @@ Words of a block whose claim is lost are removed from the lane when the loss is 
 
 A claim released by a bad check or a cut follows the same pattern. The lane registers the end report in cycle D, and in D+1 the window frees the slot while the lane applies the same kill from that register. Another lane can claim the slot in D+1, so its first write is granted in D+4 at the earliest, while the old lane's last possible grant is in D. Clearing ``link_enable`` empties every queue and request register, and no slot can be claimed again until three cycles after the link is enabled.
 
-Moving the write pointer back is correct because the killed words are always the youngest run in the queue. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so every kill for a block reaches the lane within two cycles after its end report is registered. The answer to the next block's header, and with it the next block's first word, comes no earlier than the third cycle. The lane counts the queued words of its newest block in ``block_entries`` and clears the count when the next block is granted.
+Moving the write pointer back is correct because the killed words are always the youngest run in the queue. The lane counts the queued words of the block whose header it requested last in ``block_entries``, and ``request_current`` is 1 while the write request register holds one of them. Both are cleared at the end of every header request cycle (``header_valid``), whatever the answer. A kill moves the write pointer back by ``block_entries`` and drops the request only when ``request_current`` is 1, so the kill of a block that queued no words, because its header was dropped or it was cut before or with its answer, removes nothing.
+
+The count belongs to the killed block because every kill of a block falls between its own request and the next one. With the request in cycle R, no kill of the block comes before R+1. A cut needs the header requested, so its end report is registered in R at the earliest, and a take-over needs the claim, which the window records at the end of R. The block's first word is pushed with its grant in R+1 at the earliest. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so for an end (check or cut) in cycle E every kill of the block reaches the lane in E+1 or E+2. The next block's first halfword is in the port register in E at the earliest, because it either is the cut or follows halfword 67, so the next request is in E+2 at the earliest and clears the count only at the end of that cycle. Words of the older block that still wait for a busy bank are therefore written and reported as usual.
 
 Acknowledgment output
 ---------------------

@@ -283,6 +283,10 @@ module lag_rx_lane
   // back, because they are always the youngest run in the queue.
   // The counts are formed without the pop and then selected by it, because
   // the pop follows the bank grant, which arrives late from across the band.
+  // block_entries and request_current restart at every header request, not at
+  // the grant, so a kill of a block that queued no words (header dropped, or
+  // cut before its answer) removes nothing. Every kill of the block before
+  // arrives no later than that request.
   assign fill_kept = kill ? fill - block_entries : fill + COUNT_WIDTH'(push);
   assign entries_kept = block_entries + COUNT_WIDTH'(push);
 
@@ -324,10 +328,8 @@ module lag_rx_lane
         read_pointer <= pointer_step(read_pointer);
       end
 
-      if (!link_enable || kill) begin
+      if (!link_enable || kill || header_valid) begin
         block_entries <= '0;
-      end else if (grant_current) begin
-        block_entries <= COUNT_WIDTH'(push);
       end else begin
         block_entries <= (pop && head_current) ? entries_kept - COUNT_WIDTH'(1) : entries_kept;
       end
@@ -349,7 +351,7 @@ module lag_rx_lane
       request_bank <= '0;
     end else if (request_open) begin
       request_valid <= pop;
-      request_current <= pop && head_current && !grant_current;
+      request_current <= pop && head_current && !header_valid;
       request_bank <= '0;
       if (pop) begin
         request_bank[head_entry[1:0]] <= 1'b1;
@@ -358,7 +360,7 @@ module lag_rx_lane
       // the word is loaded whether or not it is popped, so the grant that
       // opens the request reaches these registers only as their enable
       {request_word, request_slot, request_index} <= head_entry;
-    end else if (grant_current) begin
+    end else if (header_valid) begin
       request_current <= 1'b0;
     end
   end
