@@ -241,7 +241,7 @@ A receive lane takes a block's header (halfwords 0 and 1) and, with ``d = seq - 
 
 When two lanes give headers for the same slot in the same cycle, the lowest-numbered lane claims it and the others are dropped. Every dropped header counts in ``RX_DROPS``.
 
-A claimed block is written to the receive buffer as it arrives. At its end the frame check sequence is checked. With a good check the slot is received. With a bad one, or when the next first halfword cuts the block short, the claim is released and ``RX_CRC_ERRORS`` counts it (a cut block too). A copy whose claim was taken over before its end is not counted. A block is passed to the MAC only when it is received and all its words are written, so a copy that fails, or whose claim was taken over, never reaches the MAC.
+A claimed block is written to the receive buffer as it arrives. At its end the frame check sequence is checked. With a good check the slot is received. With a bad one, or when the next first halfword cuts the block short, the claim is released and ``RX_CRC_ERRORS`` counts it (a cut block too). A copy whose claim is taken over is not counted when halfword 1 of the copy that takes it over is transferred no later than the copy's halfword 67, or before the first halfword that cuts it. A block is passed to the MAC only when it is received and all its words are written, so a copy that fails, or whose claim was taken over, never reaches the MAC.
 
 Acknowledgment output (``ack_out``)
 -----------------------------------

@@ -109,7 +109,7 @@ The lane shows the sequence on ``header_seq`` from the cycle after halfword 0, a
 
 The answer is registered: ``claim_grant`` is 1 in the cycle after ``header_valid``. A first halfword can reach the port register before or together with the answer. The answer then belongs to the block that was cut, and it only decides whether the cut block counts as a check failure.
 
-``event_crc_error[n]`` is a one-cycle pulse two cycles after the check or cut. It is given for a bad or cut block that the lane owned at its end, unless ``claim_revoke`` arrives in the cycle the window applies the end report. In that case the claim was taken over before the report, and the window ignores the report too.
+``event_crc_error[n]`` is a one-cycle pulse two cycles after the check or cut. It is given for a bad or cut block that the lane owned at its end. The lane registers that ownership with the end report, and a ``claim_revoke`` in that cycle or in the next one clears it. A block is therefore not counted when its take-over is decided no later than the cycle in which its end report is registered, which is the cycle after halfword 67 is in the port register, or the cycle in which the cutting first halfword is. The take-over copy's request is decided in the cycle after its halfword 1 is in the port register, which gives the rule at the ports stated in the chapter Interface (Receive protocol). A take-over decided one cycle later, in the cycle in which the window applies the end report, still wins the slot and the window ignores the report, but the block is counted because its end had already passed at the ports.
 
 Stale words
 ~~~~~~~~~~~

@@ -245,7 +245,7 @@ module lag_rx_lane
       block_end_slot <= block_seq[5:0];
       block_end_good <= check_now && (crc == CRC_RESIDUE);
       end_bad <= link_enable && ((check_now && requested) || cut) && !(check_now && (crc == CRC_RESIDUE));
-      end_owned <= owned || grant_ended;
+      end_owned <= (owned || grant_ended) && !claim_revoke;
       event_crc_error <= link_enable && end_bad && (end_owned || grant_ended) && !claim_revoke;
     end
   end
