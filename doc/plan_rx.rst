@@ -120,7 +120,7 @@ A claim released by a bad check or a cut follows the same pattern. The lane regi
 
 Moving the write pointer back is correct because the killed words are always the youngest run in the queue. The lane counts the queued words of the block whose header it requested last in ``block_entries``, and ``request_current`` is 1 while the write request register holds one of them. Both are cleared at the end of every header request cycle (``header_valid``), whatever the answer. A kill moves the write pointer back by ``block_entries`` and drops the request only when ``request_current`` is 1, so the kill of a block that queued no words, because its header was dropped or it was cut before or with its answer, removes nothing.
 
-The count belongs to the killed block because every kill of a block falls between its own request and the next one. With the request in cycle R, no kill of the block comes before R+1. A cut needs the header requested, so its end report is registered in R at the earliest, and a take-over needs the claim, which the window records at the end of R. The block's first word is pushed with its grant in R+1 at the earliest. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so for an end (check or cut) in cycle E every kill of the block reaches the lane in E+1 or E+2. The next block's first halfword is in the port register in E at the earliest, because it either is the cut or follows halfword 67, so the next request is in E+2 at the earliest and clears the count only at the end of that cycle. Words of the older block that still wait for a busy bank are therefore written and reported as usual.
+The count belongs to the killed block because every kill of a block falls between its own request and the next one. With the request in cycle R, no kill of the block comes before R+1. A cut needs the header requested, so its end report is registered in R at the earliest, and a take-over needs the claim, which the window records at the end of R. The block's first word is pushed with its grant in R+1 at the earliest. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so for an end (check or cut) in cycle E no kill of the block reaches the lane after E+2. The next block's first halfword is in the port register in E at the earliest, because it either is the cut or follows halfword 67, so the next request is in E+2 at the earliest and clears the count only at the end of that cycle. Words of the older block that still wait for a busy bank are therefore written and reported as usual.
 
 Acknowledgment output
 ---------------------
