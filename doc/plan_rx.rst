@@ -109,7 +109,7 @@ The lane shows the sequence on ``header_seq`` from the cycle after halfword 0, a
 
 The answer is registered: ``claim_grant`` is 1 in the cycle after ``header_valid``. A first halfword can reach the port register before or together with the answer. The answer then belongs to the block that was cut, and it only decides whether the cut block counts as a check failure.
 
-``event_crc_error[n]`` is a one-cycle pulse two cycles after the check or cut. It is given for a bad or cut block that the lane owned at its end, unless ``claim_revoke`` arrives in the cycle the window applies the end report. In that case the claim was taken over before the report, and the window ignores the report too.
+``event_crc_error[n]`` is a one-cycle pulse two cycles after the check or cut. It is given for a bad or cut block that the lane owned at its end. The lane registers that ownership with the end report, and a ``claim_revoke`` in that cycle or in the next one clears it. A block is therefore not counted when its take-over is decided no later than the cycle in which its end report is registered, which is the cycle after halfword 67 is in the port register, or the cycle in which the cutting first halfword is. The take-over copy's request is decided in the cycle after its halfword 1 is in the port register, which gives the rule at the ports stated in the chapter Interface (Receive protocol). A take-over decided one cycle later, in the cycle in which the window applies the end report, still wins the slot and the window ignores the report, but the block is counted because its end had already passed at the ports.
 
 Stale words
 ~~~~~~~~~~~
@@ -118,7 +118,9 @@ Words of a block whose claim is lost are removed from the lane when the loss is 
 
 A claim released by a bad check or a cut follows the same pattern. The lane registers the end report in cycle D, and in D+1 the window frees the slot while the lane applies the same kill from that register. Another lane can claim the slot in D+1, so its first write is granted in D+4 at the earliest, while the old lane's last possible grant is in D. Clearing ``link_enable`` empties every queue and request register, and no slot can be claimed again until three cycles after the link is enabled.
 
-Moving the write pointer back is correct because the killed words are always the youngest run in the queue. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so every kill for a block reaches the lane within two cycles after its end report is registered. The answer to the next block's header, and with it the next block's first word, comes no earlier than the third cycle. The lane counts the queued words of its newest block in ``block_entries`` and clears the count when the next block is granted.
+Moving the write pointer back is correct because the killed words are always the youngest run in the queue. The lane counts the queued words of the block whose header it requested last in ``block_entries``, and ``request_current`` is 1 while the write request register holds one of them. Both are cleared at the end of every header request cycle (``header_valid``), whatever the answer. A kill moves the write pointer back by ``block_entries`` and drops the request only when ``request_current`` is 1, so the kill of a block that queued no words, because its header was dropped or it was cut before or with its answer, removes nothing.
+
+The count belongs to the killed block because every kill of a block falls between its own request and the next one. With the request in cycle R, no kill of the block comes before R+1. A cut needs the header requested, so its end report is registered in R at the earliest, and a take-over needs the claim, which the window records at the end of R. The block's first word is pushed with its grant in R+1 at the earliest. A take-over of a block is decided no later than the cycle in which the window applies the block's end report, so for an end (check or cut) in cycle E no kill of the block reaches the lane after E+2. The next block's first halfword is in the port register in E at the earliest, because it either is the cut or follows halfword 67, so the next request is in E+2 at the earliest and clears the count only at the end of that cycle. Words of the older block that still wait for a busy bank are therefore written and reported as usual.
 
 Acknowledgment output
 ---------------------
