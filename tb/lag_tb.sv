@@ -242,6 +242,15 @@ module lag_tb;
   int lane_turn;
   seq_t peer_ack_limit_seen;
 
+  // copies placed on the receive lanes at planned cycles
+  peer_lane planned_copy[LANES][$];
+  longint planned_due[LANES][$];
+  bit planned_active[LANES];
+  longint planned_end[LANES];
+  int planned_length[LANES];
+  longint planned_base[LANES];
+  longint rx_transfers[LANES];
+
   // acknowledgments from the peer
   int peer_ack_delay;
   int peer_ack_repeat;
@@ -421,6 +430,11 @@ module lag_tb;
       peer_lanes[n] = new();
       peer_lane_gap[n] = 1'b0;
       lane_follow[n] = 1'b0;
+      planned_active[n] = 1'b0;
+      planned_end[n] = 0;
+      planned_length[n] = 0;
+      planned_base[n] = 0;
+      rx_transfers[n] = 0;
     end
     phy_drop_percent = 0;
 
@@ -948,6 +962,7 @@ module lag_tb;
       if (!lane.busy) begin
         continue;
       end
+      rx_transfers[n]++;
       if (lane.index == 0 && !lane.loose) begin
         lane.header_time = cycle;
         if (lane.claims) begin
@@ -1201,6 +1216,83 @@ module lag_tb;
       end
       lane_turn = (lane_turn + 1) % LANES;
     end
+    place_planned_copies();
+  endtask
+
+  // A planned copy is loaded at the sample before the edge that precedes its first transfer, and must then run
+  // back to back, so a test that relies on exact edges learns when the lane's ready broke the plan.
+  task automatic place_planned_copies();
+    for (int n = 0; n < LANES; n++) begin
+      if (planned_active[n] && cycle >= planned_end[n]) begin
+        if (rx_transfers[n] - planned_base[n] != longint'(planned_length[n])) begin
+          fail($sformatf("bench: planned copy on receive lane %0d has %0d of %0d halfwords at cycle %0d", n,
+                         rx_transfers[n] - planned_base[n], planned_length[n], cycle));
+        end
+        planned_active[n] = 1'b0;
+      end
+      if (planned_due[n].size() == 0 || planned_due[n][0] > cycle + 1) begin
+        continue;
+      end
+      if (peer_lanes[n].busy || planned_due[n][0] < cycle + 1) begin
+        fail($sformatf("bench: receive lane %0d cannot start its planned copy at cycle %0d", n, planned_due[n][0]));
+      end
+      planned_end[n] = planned_due[n].pop_front() + longint'(planned_copy[n][0].length) - 1;
+      peer_lanes[n] = planned_copy[n].pop_front();
+      planned_length[n] = peer_lanes[n].length;
+      planned_base[n] = rx_transfers[n];
+      planned_active[n] = 1'b1;
+    end
+  endtask
+
+  // halfword 0 of the copy is transferred at the edge sampled as cycle due
+  task automatic plan_copy(int lane, longint due, peer_lane copy);
+    planned_due[lane].push_back(due);
+    planned_copy[lane].push_back(copy);
+  endtask
+
+  function automatic peer_lane copy_of(lag_block block, int length = BLOCK_HALFWORDS, bit corrupt = 1'b0);
+    peer_lane copy;
+    copy = new();
+    copy.load(block);
+    copy.length = length;
+    if (corrupt) begin
+      copy.line[20] ^= 16'h0010;
+      copy.good = 1'b0;
+    end
+    return copy;
+  endfunction
+
+  function automatic peer_lane foreign_copy(seq_t seq, int length = BLOCK_HALFWORDS);
+    peer_lane copy;
+    copy = new();
+    copy.load_foreign(seq, BLOCK_WORDS);
+    copy.length = length;
+    return copy;
+  endfunction
+
+  function automatic bit planned_idle();
+    for (int n = 0; n < LANES; n++) begin
+      if (planned_due[n].size() > 0 || planned_active[n] || peer_lanes[n].busy) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // one-block frames handed to the peer's transmitter and taken at once, for copies placed by hand
+  task automatic peer_blocks_by_hand(int count, int first_words, ref lag_block blocks[$]);
+    lag_frame frame;
+    blocks.delete();
+    for (int k = 0; k < count; k++) begin
+      frame = make_frame(random, 7000 + peer_frame_id, k == 0 ? first_words : BLOCK_WORDS, 4);
+      peer_frame_id++;
+      to_host.push(frame);
+      peer_tx.push_frame(frame);
+    end
+    peer_tx.allocate();
+    for (int k = 0; k < count; k++) begin
+      blocks.push_back(peer_tx.take(cycle));
+    end
   endtask
 
   function automatic int busy_target(int n);
@@ -1326,13 +1418,17 @@ module lag_tb;
     end
   end
 
+  // at_once starts the setup phase in the current pclk cycle, for a caller already at a drive point
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output bit completed);
+                            output logic [31:0] read_data, output bit error, output bit completed,
+                            input bit at_once = 1'b0);
     int waited;
     read_data = '0;
     error = 1'b0;
     completed = 1'b0;
-    @(pclk_drive);
+    if (!at_once) begin
+      @(pclk_drive);
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1450,6 +1546,9 @@ module lag_tb;
       parser[n].reset();
       peer_lanes[n].clear();
       lane_follow[n] = 1'b0;
+      planned_due[n].delete();
+      planned_copy[n].delete();
+      planned_active[n] = 1'b0;
     end
     ack_due_time.delete();
     ack_due_base.delete();
