@@ -34,17 +34,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset,apb_reset",
+      "+test=core_reset,apb_reset,read_at_reset,status_at_reset",
       "+test=errors",
       "+test=lane_stall",
-      "+test=host_stall",
-      "+test=wrap",
-      "+test=tonemap",
+      "+test=host_stall,window_full_clear",
+      "+test=wrap,cut_copy",
+      "+test=tonemap,short_intervals",
       "+test=regs,read_instant",
       "+test=frames,bank_contention",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reclaim,ack_interval_zero,stale_ack,double_take"
+      "+test=reclaim,ack_interval_zero,stale_ack,double_take,crc_takeover"
     ]
   },
   "spec": "doc/interface.rst",

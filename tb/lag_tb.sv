@@ -34,6 +34,8 @@ module lag_tb;
   event clk_drive;
   event pclk_sample;
   event pclk_drive;
+  event core_release;
+  real core_release_delay;
 
   // design ports
   logic [31:0] s_axis_tdata;
@@ -3015,6 +3017,474 @@ module lag_tb;
     drain(10000);
   endtask
 
+  // Thirty full blocks are received with m_axis_tready low, and their release then holds the receive banks while
+  // lane 0 sends block U back to back with a short copy behind it, which the next first halfword cuts after two or
+  // three halfwords. The short copy is U + 1 itself, a duplicate or a header beyond the window, and U + 1 follows
+  // in full on lane 2. Lane 3 starts one cycle later with the longer cut, so that U's last word still waits for
+  // its bank when the cut is seen.
+  task automatic test_cut_copy();
+    lag_block blocks[$];
+    peer_lane cut;
+    seq_t rx_start;
+    seq_t first;
+    longint start;
+    longint words_before;
+    longint last_word;
+    int frames_before;
+    int cut_length;
+    int kind;
+    string kind_name;
+    wait (rst_n === 1'b1 && presetn === 1'b1 && !core_in_reset);
+    cycles(4);
+    for (int variant = 0; variant < 6; variant++) begin
+      cut_length = variant % 2 == 0 ? 2 : 3;
+      kind = variant / 2;
+      case (kind)
+        0: kind_name = "U + 1";
+        1: kind_name = "a duplicate";
+        default: kind_name = "beyond the window";
+      endcase
+      rx_start = 16'h1000 + 16'(variant * 16'h0100);
+      if (variant > 0) begin
+        link_down();
+      end
+      configure(32'h01_01_01_01, 400, 20);
+      link_up(16'h2000 + 16'(variant * 16'h0100), rx_start);
+      peer_gap_percent = 0;
+      sink_mode = 2;
+      frames_before = to_host.frames;
+
+      // backlog of thirty blocks
+      for (int k = 0; k < 30; k++) begin
+        peer_plan.push_back(make_frame(random, 7500 + 100 * variant + k, BLOCK_WORDS, 4));
+      end
+      for (int k = 0; k < 30; k++) begin
+        wait_covered(rx_start + 16'(k), 3000);
+      end
+      start = cycle;
+      while (!(peer_tx.idle() && peer_lanes_idle())) begin
+        cycles(1);
+        if (cycle - start > 1000) begin
+          fail("the peer does not see the backlog acknowledged");
+          return;
+        end
+      end
+      peer_tx_enabled = 1'b0;
+
+      // blocks U to U + 5, placed on the lanes by hand while the backlog leaves m_axis
+      peer_blocks_by_hand(6, 30, blocks);
+      first = rx_start + 16'd30;
+      if (blocks[0].seq != first) begin
+        fail($sformatf("bench: peer block 0x%04h, expected 0x%04h", blocks[0].seq, first));
+        return;
+      end
+      case (kind)
+        0: cut = copy_of(blocks[1], cut_length);
+        1: cut = foreign_copy(first - 16'd1, cut_length);
+        default: cut = foreign_copy(first + 16'd100, cut_length);
+      endcase
+      sink_mode = 0;
+      start = cycle + 4;
+      plan_copy(1, start - 1, copy_of(blocks[3]));
+      plan_copy(0, start, copy_of(blocks[0]));
+      plan_copy(0, start + BLOCK_HALFWORDS, cut);
+      plan_copy(0, start + BLOCK_HALFWORDS + cut_length, copy_of(blocks[2]));
+      plan_copy(2, start + 9, copy_of(blocks[4]));
+      plan_copy(2, start + 9 + BLOCK_HALFWORDS, copy_of(blocks[1]));
+      plan_copy(3, start + 8 + cut_length, copy_of(blocks[5]));
+
+      // every block leaves m_axis in order
+      words_before = m_words;
+      last_word = cycle;
+      while (to_host.expected.size() > 0) begin
+        cycles(1);
+        if (m_words != words_before) begin
+          words_before = m_words;
+          last_word = cycle;
+        end
+        if (cycle - start > 2500) begin
+          fail($sformatf("m_axis gives no word for %0d cycles after block 0x%04h, and blocks 0x%04h to 0x%04h are not delivered (U = 0x%04h, a copy cut after %0d halfwords, header %s)",
+                         cycle - last_word, rx_start + 16'(to_host.frames - frames_before - 1),
+                         rx_start + 16'(to_host.frames - frames_before), first + 16'd5, first, cut_length,
+                         kind_name));
+          break;
+        end
+      end
+      if (to_host.expected.size() == 0) begin
+        $display("lag_tb: U = 0x%04h with a copy cut after %0d halfwords, header %s, delivered up to U + 5 %0d cycles after U started",
+                 first, cut_length, kind_name, cycle - start);
+      end
+      while (!planned_idle()) begin
+        cycles(1);
+      end
+      peer_tx_enabled = 1'b1;
+    end
+    if (to_host.expected.size() == 0) begin
+      drain(10000);
+    end
+  endtask
+
+  // Tone-map intervals of one cycle, written as 1 and as 0, first with lanes 0 and 3 taking turns and then with
+  // lanes 0 and 1 against lanes 1 and 2. Every PHY is always ready and no block is resent.
+  task automatic test_short_intervals();
+    logic [31:0] first_capacity;
+    logic [31:0] second_capacity;
+    seq_t seq;
+    seq_t first;
+    longint start;
+    int count;
+    int headers_before[LANES];
+    int carried[LANES];
+    wait (rst_n === 1'b1 && presetn === 1'b1 && !core_in_reset);
+    cycles(4);
+    for (int variant = 0; variant < 4; variant++) begin
+      first_capacity = variant % 2 == 0 ? 32'h0000_0001 : 32'h0000_0101;
+      second_capacity = variant % 2 == 0 ? 32'h0100_0000 : 32'h0001_0100;
+      if (variant > 0) begin
+        link_down();
+        host_plan.delete();
+      end
+      resend_timeout = 30000;
+      apb_write(REG_RESEND_TIMEOUT, 32'd30000);
+      write_tonemap(0, variant / 2 == 0 ? 1 : 0, first_capacity);
+      write_tonemap(1, variant / 2 == 0 ? 1 : 0, second_capacity);
+      tm_count = 2;
+      apb_write(REG_TONEMAP_COUNT, 32'd2);
+      for (int n = 0; n < LANES; n++) begin
+        phy_rate[n] = 256;
+      end
+      link_up(16'h3000 + 16'(variant * 16'h0100), 16'h3800);
+      for (int n = 0; n < LANES; n++) begin
+        headers_before[n] = lane_headers[n];
+      end
+
+      // one frame alone, then a burst
+      count = variant % 2 == 0 ? 8 : 30;
+      send_one(first);
+      start = cycle;
+      while (tx_watch.record(first).copies == 0) begin
+        cycles(1);
+        if (cycle - start > 300) begin
+          fail($sformatf("block 0x%04h is not sent within 300 cycles with one-cycle intervals (TM_DURATION %0d) at capacities 0x%08h and 0x%08h",
+                         first, variant / 2 == 0 ? 1 : 0, first_capacity, second_capacity));
+          break;
+        end
+      end
+      if (tx_watch.record(first).copies == 0) begin
+        continue;
+      end
+      repeat (count - 1) begin
+        send_one(seq);
+      end
+      start = cycle;
+      while (tx_watch.record(seq).copies == 0 || !host_done() || host_valid) begin
+        cycles(1);
+        if (cycle - start > 40 * count + 200) begin
+          fail($sformatf("block 0x%04h is not sent within %0d cycles with one-cycle intervals at capacities 0x%08h and 0x%08h",
+                         seq, 40 * count + 200, first_capacity, second_capacity));
+          break;
+        end
+      end
+      wait_tx_idle(4000);
+
+      // lanes 0 and 2 take their turns with lane 1, which has capacity in every interval
+      for (int n = 0; n < LANES; n++) begin
+        carried[n] = lane_headers[n] - headers_before[n];
+      end
+      $display("lag_tb: intervals of TM_DURATION %0d at 0x%08h and 0x%08h, blocks per lane %0d %0d %0d %0d",
+               variant / 2 == 0 ? 1 : 0, first_capacity, second_capacity, carried[0], carried[1], carried[2],
+               carried[3]);
+      if (variant % 2 == 1 && carried[0] + carried[2] < count / 4) begin
+        fail($sformatf("lanes 0, 1 and 2 carry %0d, %0d and %0d of %0d blocks with one-cycle intervals at capacities 0x%08h and 0x%08h, expected about half on lanes 0 and 2",
+                       carried[0], carried[1], carried[2], count, first_capacity, second_capacity));
+      end
+    end
+    drain(10000);
+  endtask
+
+  // A core register read with rst_n falling at 20 to 137 ns after the pclk edge that ends its setup phase, held
+  // low for 80 to 100 ns. The access is performed at the third or fourth clk edge after that pclk edge, so the
+  // sweep covers a reset just before it, during the return of the acknowledgment and after the read has ended.
+  // Every reset edge lies 0.05 ns off the 0.1 ns grid of the clock edges and sample points, so that no check
+  // samples the reset in the time step in which it changes.
+  task automatic test_read_at_reset();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    real offset;
+    real hold;
+    real last_wrong;
+    int wrong;
+    wrong = 0;
+    last_wrong = 0.0;
+    wait (rst_n === 1'b1 && presetn === 1'b1 && !core_in_reset);
+    cycles(4);
+    for (int step = 0; step < 40; step++) begin
+      offset = 20.05 + 3.0 * real'(step);
+      hold = 80.0 + 5.0 * real'(step % 5);
+      wait_core_ready(400);
+      apb_write(REG_RESEND_TIMEOUT, 32'h0000_DD7B);
+      apb_expect(REG_RESEND_TIMEOUT, 32'h0000_DD7B);
+      fork
+        apb_access(1'b0, REG_RESEND_TIMEOUT, '0, data, error, completed);
+        begin
+          wait (apb_psel === 1'b1);
+          @(posedge pclk);
+          #(offset);
+          core_reset_bookkeeping();
+          rst_n = 1'b0;
+          #(hold);
+          rst_n = 1'b1;
+        end
+      join
+      if (!completed) begin
+        fail($sformatf("RESEND_TIMEOUT read with rst_n falling %0.2f ns after its setup phase does not end", offset));
+      end else if (error && data !== 32'h0) begin
+        fail($sformatf("RESEND_TIMEOUT read with rst_n falling %0.2f ns after its setup phase ends with pslverr and 0x%08h",
+                       offset, data));
+      end else if (!error && data !== 32'h0000_DD7B) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("RESEND_TIMEOUT read with rst_n falling %0.2f ns after its setup phase ends with OKAY and 0x%08h, expected 0x0000dd7b, or pslverr with 0",
+                         offset, data));
+        end
+        last_wrong = offset;
+      end
+    end
+    if (wrong > 1) begin
+      fail($sformatf("%0d of 40 RESEND_TIMEOUT reads end with OKAY and a wrong value, the last with rst_n falling %0.2f ns after the setup phase",
+                     wrong, last_wrong));
+    end
+    wait_core_ready(400);
+  endtask
+
+  // rst_n released at a set time after the event, while the test goes on
+  always @(core_release) begin
+    #(core_release_delay);
+    rst_n = 1'b1;
+  end
+
+  // the bench's side of a core reset that the test drives itself
+  task automatic core_reset_bookkeeping();
+    link_known = 0;
+    link_since = cycle;
+    peer_tx_enabled = 1'b0;
+    peer_rx_enabled = 1'b0;
+    peer_ack_enabled = 1'b0;
+    flush_all();
+    reset_register_model();
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int reads;
+    reads = 0;
+    do begin
+      apb_access(1'b0, REG_APB_STATUS, '0, data, error, completed);
+      reads++;
+      if (reads > limit) begin
+        fail($sformatf("APB_STATUS bit 0 still reads 1 after %0d reads", limit));
+        return;
+      end
+    end while (!(completed && !error && data[0] == 1'b0));
+  endtask
+
+  // Both resets low, then presetn released and rst_n 30 ns to 1.8 us later. Software reads APB_STATUS from the
+  // first pclk cycle after the APB domain leaves reset until bit 0 reads 0, and then writes the registers of the
+  // bring-up, each of which must be taken. The reset edges are kept off the grid of the clock edges as above.
+  task automatic test_status_at_reset();
+    logic [31:0] data;
+    logic [31:0] values[6];
+    logic [11:0] addresses[6];
+    bit error;
+    bit completed;
+    bit first;
+    int delays[9];
+    int reads;
+    bit broken;
+    delays = '{30, 45, 60, 90, 150, 300, 600, 1100, 1800};
+    addresses = '{REG_TM_DURATION, REG_TM_CAPACITY, REG_RESEND_TIMEOUT, REG_ACK_INTERVAL, REG_TX_START,
+                  REG_RX_START};
+    wait (rst_n === 1'b1 && presetn === 1'b1 && !core_in_reset);
+    cycles(4);
+    foreach (delays[i]) begin
+      values = '{32'd1000, 32'h0808_0808, 32'd400, 32'd256, 32'h4000 + 32'(i), 32'h4800 + 32'(i)};
+      @(pclk_drive);
+      #0.05;
+      core_reset_bookkeeping();
+      presetn = 1'b0;
+      rst_n = 1'b0;
+      repeat (8) @(pclk_drive);
+      #(5.0 * real'(i % 4) + 0.05);
+      presetn = 1'b1;
+      core_release_delay = real'(delays[i]);
+      -> core_release;
+      wait (apb_since_rise == 2);
+      @(pclk_drive);
+
+      // step 2 of the bring-up
+      first = 1'b1;
+      reads = 0;
+      broken = 1'b0;
+      do begin
+        apb_access(1'b0, REG_APB_STATUS, '0, data, error, completed, first);
+        first = 1'b0;
+        reads++;
+        if (!completed || error) begin
+          fail($sformatf("APB_STATUS read %0d after the APB reset does not end with OKAY (rst_n released %0d ns after presetn)",
+                         reads, delays[i]));
+          broken = 1'b1;
+        end else if (data[0] == 1'b0 && rst_n === 1'b0) begin
+          fail($sformatf("APB_STATUS read %0d after the APB reset gives 0x%08h while rst_n is still low (released %0d ns after presetn)",
+                         reads, data, delays[i]));
+          broken = 1'b1;
+        end else if (reads > 200) begin
+          fail("APB_STATUS bit 0 still reads 1 after 200 reads");
+          broken = 1'b1;
+        end
+      end while (!broken && data[0] != 1'b0);
+      wait (rst_n === 1'b1);
+      if (broken) begin
+        continue;
+      end
+
+      // step 3
+      foreach (addresses[k]) begin
+        apb_access(1'b1, addresses[k], values[k], data, error, completed);
+        if (!completed || error) begin
+          fail($sformatf("APB write to 0x%03h after APB_STATUS bit 0 read 0 ends with pslverr (rst_n released %0d ns after presetn)",
+                         addresses[k], delays[i]));
+          broken = 1'b1;
+          break;
+        end
+      end
+      if (broken) begin
+        continue;
+      end
+      foreach (addresses[k]) begin
+        apb_read(addresses[k], data);
+        if (data !== values[k]) begin
+          fail($sformatf("register 0x%03h reads 0x%08h after the bring-up writes, expected 0x%08h (rst_n released %0d ns after presetn)",
+                         addresses[k], data, values[k], delays[i]));
+          break;
+        end
+      end
+    end
+
+    // the link runs after the last bring-up
+    wait_core_ready(400);
+    configure(32'h08_08_08_08);
+    link_up(16'h4100, 16'h4900);
+    traffic(40, 40, 16, 96);
+    drain(20000);
+  endtask
+
+  // Lane 0 sends a copy with a bad frame check sequence, back to back, and lane 2 sends a good copy of the same
+  // block whose halfword 1 comes 3 cycles before to 2 cycles after lane 0's halfword 67. Then lane 0's copy is cut
+  // after 40 halfwords by a header beyond the window, with lane 2's halfword 1 from 4 cycles before to 1 cycle
+  // after the cutting halfword.
+  task automatic test_crc_takeover();
+    lag_block blocks[$];
+    logic [31:0] data;
+    longint start;
+    longint last;
+    int offsets[$];
+    int expected;
+    bit cut;
+    bring_up(32'h08_08_08_08, 16'h0700, 16'h0D00);
+    peer_gap_percent = 0;
+    peer_tx_enabled = 1'b0;
+    clear_counters();
+    offsets = '{-3, -2, -1, 0, 1, 2, -4, -3, -2, -1, 1};
+    foreach (offsets[variant]) begin
+      cut = variant >= 6;
+      expected = offsets[variant] > 0 ? 1 : 0;
+      peer_blocks_by_hand(1, BLOCK_WORDS, blocks);
+      start = cycle + 4;
+      if (cut) begin
+        plan_copy(0, start, copy_of(blocks[0], 40));
+        plan_copy(0, start + 40, foreign_copy(blocks[0].seq + 16'd100));
+        last = start + 40;
+      end else begin
+        plan_copy(0, start, copy_of(blocks[0], BLOCK_HALFWORDS, 1'b1));
+        last = start + BLOCK_HALFWORDS - 1;
+      end
+      plan_copy(2, last + longint'(offsets[variant]) - 1, copy_of(blocks[0]));
+      while (!planned_idle()) begin
+        cycles(1);
+      end
+      wait_covered(blocks[0].seq, 50);
+      cycles(8);
+      apb_read(REG_RX_CRC_ERRORS, data);
+      if (data !== 32'(expected) && cut) begin
+        fail($sformatf("RX_CRC_ERRORS reads %0d for a copy cut after 40 halfwords, whose block lane 2 claims with halfword 1 at %0d cycles from the cutting first halfword, expected %0d",
+                       data, offsets[variant], expected));
+      end else if (data !== 32'(expected)) begin
+        fail($sformatf("RX_CRC_ERRORS reads %0d for a copy with a bad frame check sequence, whose block lane 2 claims with halfword 1 at %0d cycles from its halfword 67, expected %0d",
+                       data, offsets[variant], expected));
+      end
+      apb_write(REG_RX_CRC_ERRORS, 32'd0);
+    end
+    peer_tx_enabled = 1'b1;
+    drain(10000);
+  endtask
+
+  // With no acknowledgment from the peer the host fills the transmit window, and clearing LINK_EN empties it
+  task automatic test_window_full_clear();
+    logic [31:0] data;
+    longint start;
+    peer_ack_quiet = 1'b1;
+    bring_up(32'h08_08_08_08, 16'h0E00, 16'h0F00);
+    peer_tx_enabled = 1'b0;
+    for (int k = 0; k < 80; k++) begin
+      host_plan.push_back(make_frame(random, 8000 + k, BLOCK_WORDS, 4));
+    end
+    start = cycle;
+    data = '0;
+    while (data[1] == 1'b0) begin
+      cycles(100);
+      apb_read(REG_STATUS, data);
+      if (cycle - start > 8000) begin
+        fail("the transmit window does not fill without acknowledgments");
+        return;
+      end
+    end
+    apb_expect(REG_STATUS, 32'h3);
+
+    // LINK_EN cleared with the window full and the host still offering
+    peer_ack_enabled = 1'b0;
+    host_hold = 1'b1;
+    host_abort();
+    host_plan.delete();
+    link_known = -1;
+    apb_write(REG_CTRL, 32'd0);
+    link_known = 0;
+    link_since = cycle;
+    apb_read(REG_STATUS, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("STATUS reads 0x%08h after LINK_EN was cleared with a full transmit window, expected 0x00000000",
+                     data));
+    end
+    cycles(300);
+    apb_read(REG_STATUS, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("STATUS reads 0x%08h 300 cycles after LINK_EN was cleared with a full transmit window, expected 0x00000000",
+                     data));
+    end
+    peer_rx_enabled = 1'b0;
+    flush_all();
+
+    // the link starts again with an empty window
+    peer_ack_quiet = 1'b0;
+    link_up(16'h0E80, 16'h0F80);
+    apb_expect(REG_STATUS, 32'h1);
+    apb_expect(REG_TX_STATE, 32'h0E80_0E80);
+    traffic(20, 20, 16, 96);
+    drain(20000);
+  endtask
+
   // tests of one run, separated by commas
   function automatic void split_names(string text, ref string names[$]);
     int from;
@@ -3033,6 +3503,9 @@ module lag_tb;
       "random": return 60000;
       "reclaim", "stale_ack", "double_take", "read_instant": return 10000;
       "ack_interval_zero": return 15000;
+      "read_at_reset", "crc_takeover": return 10000;
+      "short_intervals", "window_full_clear", "status_at_reset": return 20000;
+      "cut_copy": return 30000;
       default: return 50000;
     endcase
   endfunction
@@ -3057,6 +3530,12 @@ module lag_tb;
       "double_take": test_double_take();
       "bank_contention": test_bank_contention();
       "read_instant": test_read_instant();
+      "cut_copy": test_cut_copy();
+      "short_intervals": test_short_intervals();
+      "read_at_reset": test_read_at_reset();
+      "status_at_reset": test_status_at_reset();
+      "crc_takeover": test_crc_takeover();
+      "window_full_clear": test_window_full_clear();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
