@@ -25,6 +25,8 @@ The bench drives the host streams, the PHY lanes in both directions, the acknowl
      - Form ``{base, bitmap}`` from the peer's receive window after every change and every duplicate, and every 256 cycles otherwise. Each value reaches ``ack_in`` a set delay later (200 cycles unless a test changes it), which stands for the round trip.
    * - peer transmitter
      - Cuts the peer's frames into blocks, sends them on the receive lanes under the same window, ``ack_limit`` and resend rules as the design (resend timeout 600 cycles), and applies ``ack_out`` after the same delay.
+   * - planned copies
+     - Place chosen copies on chosen receive lanes, whole, cut short, corrupted or with a foreign header, so that halfword 0 of each is transferred at a chosen edge. A copy that does not run back to back as planned, because ``lane_rx_ready`` fell, fails the run.
    * - fault injection
      - Loses, corrupts, cuts, duplicates and misaddresses blocks and acknowledgments in the peer, as listed for each run.
    * - scoreboards and monitors
@@ -35,14 +37,14 @@ Clocks and sampling
 
 ``clk`` runs at the period given by ``+period_ns`` (12.8 ns by default). ``pclk`` runs at 20 ns from a start 3.7 ns later, so the two clocks drift against each other as in operation. The bench samples every output 0.5 ns before a rising edge of its clock and changes its inputs 0.5 ns after the edge. Results therefore do not depend on the order of events at the edge, which matters for netlists with zero-delay clock buffers.
 
-Every bench variable is set at time 0, and the run's random numbers come from a generator of its own seeded by ``+seed`` (1 by default). A netlist run with random initial flop values and a reseeded ``$urandom`` follows the same stimulus. No output is judged before ``rst_n`` has been low for two samples.
+Every bench variable is set at time 0, and the run's random numbers come from a generator of its own seeded by ``+seed`` (1 by default). A netlist run with random initial flop values and a reseeded ``$urandom`` follows the same stimulus. No output is judged before ``rst_n`` has been low for two samples. A test that drives a reset at a chosen time places its edges 0.05 ns off the 0.1 ns grid of the clock edges and sample points, so that no check samples a reset in the time step in which it changes.
 
 Both resets are low for the first ten ``clk`` cycles of every run. The bench then writes the tone map, ``RESEND_TIMEOUT`` (400 cycles) and ``ACK_INTERVAL`` (256 cycles), writes ``TX_START`` and ``RX_START``, and sets ``CTRL.LINK_EN``. The peer's sequence numbers mirror the design's.
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``, or by several names separated by commas, which then run in turn on one link. Between two of them the bench disables and enables the link, clears the counters and returns the stimulus to its defaults. A test that reads reset values (``regs``) must come first. The sign-off command builds the bench with Verilator and runs each entry of the design's list once, with ``+period_ns=12.8`` added. It takes at most twelve entries, so ``core_reset`` and ``apb_reset`` run together as ``+test=core_reset,apb_reset``, and the four cases from the protocol models as ``+test=reclaim,ack_interval_zero,stale_ack,double_take``. ``read_instant`` runs after ``regs``, and ``bank_contention`` after ``frames``. The other tests run alone, ``random`` twice with ``+seed=1`` and ``+seed=2``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``BENCH FAIL`` and the cycle, and the run stops after 20 of them. Adding ``+trace`` prints every header and copy end on the transmit lanes and every ``ack_in`` transfer, with its cycle.
+Each run is selected by ``+test=NAME``, or by several names separated by commas, which then run in turn on one link. Between two of them the bench disables and enables the link, clears the counters and returns the stimulus to its defaults. A test that reads reset values (``regs``) must come first. The sign-off command builds the bench with Verilator and runs each entry of the design's list once, with ``+period_ns=12.8`` added. It takes at most twelve entries, so most tests share one. ``core_reset``, ``apb_reset``, ``read_at_reset`` and ``status_at_reset`` run together as ``+test=core_reset,apb_reset,read_at_reset,status_at_reset``, and the four cases from the protocol models with ``crc_takeover`` as ``+test=reclaim,ack_interval_zero,stale_ack,double_take,crc_takeover``. ``read_instant`` runs after ``regs``, ``bank_contention`` after ``frames``, ``window_full_clear`` after ``host_stall``, ``cut_copy`` after ``wrap`` and ``short_intervals`` after ``tonemap``. ``workload``, ``errors`` and ``lane_stall`` run alone, and ``random`` runs twice with ``+seed=1`` and ``+seed=2``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line starting with ``BENCH FAIL`` and the cycle, and the run stops after 20 of them. Adding ``+trace`` prints every header and copy end on the transmit lanes and every ``ack_in`` transfer, with its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,24 @@ Each run is selected by ``+test=NAME``, or by several names separated by commas,
    * - ``read_instant``
      - The peer's acknowledgments held and 16 blocks sent. Then 14 reads of ``TX_STATE``, each starting with the handshake idle, with an acknowledgment that moves ``tx_base`` on by one transferred at the second ``clk`` edge after the ``pclk`` edge that ends the read's setup phase.
      - Each read returns ``tx_base`` from before that acknowledgment, and the next read the new value. The chapter Common units of the specification (APB timing) performs the access at the third or fourth ``clk`` edge after ``request`` rises, and the acknowledgment changes ``tx_base`` no earlier than the fourth.
+   * - ``cut_copy``
+     - Capacity 1 on every lane and ``ACK_INTERVAL`` at 20. Thirty 32-word blocks from ``RX_START`` (R) are received with ``m_axis_tready`` low, which is then held high. While that backlog is released, lane 0 sends block U = R + 30 (30 words, end of frame), a copy of C halfwords (C of 2 or 3) and block U + 2, all back to back. The short copy's header is U + 1, U - 1 (a duplicate) or U + 100 (beyond the window). Lane 1 starts U + 3 one cycle before U, lane 2 starts U + 4 nine cycles after U and then sends U + 1 in full, and lane 3 starts U + 5 at 8 + C cycles after U. Each of the six variants runs on a new link.
+     - ``m_axis`` delivers U to U + 5 in order within 2500 cycles of U's first halfword. The release of the backlog and of the six blocks takes about 1150 cycles at one word per cycle. A block that ``m_axis`` never gives is reported with the last block delivered.
+   * - ``short_intervals``
+     - ``TONEMAP_COUNT`` 2, both durations 1 and then both 0, ``RESEND_TIMEOUT`` 30000 and every PHY ready in every cycle. First lane 0 has capacity 1 in interval 0 and lane 3 in interval 1, and the host sends one one-word frame and then seven more. Then lanes 0 and 1 have capacity 1 in interval 0 and lanes 1 and 2 in interval 1, with one frame and then 29 more.
+     - The first block is sent within 300 cycles, and the others within 40 cycles per block plus 200. With the second capacities lanes 0 and 2 together carry at least a quarter of the 30 blocks, where smooth weighted round robin gives them half. No block goes to a lane whose capacity is 0 in both intervals.
+   * - ``read_at_reset``
+     - With the link disabled, ``RESEND_TIMEOUT`` is written 0x0000DD7B and read back, and then read with ``rst_n`` falling 20.05 to 137.05 ns, in 40 steps of 3 ns, after the ``pclk`` edge that ends the read's setup phase. ``rst_n`` is held low for 80 to 100 ns. The access is performed at the third or fourth ``clk`` edge after that ``pclk`` edge, so the sweep places the reset before the access, while the acknowledgment returns and after the read has ended.
+     - Every read ends, either with ``apb_pslverr`` and 0 or without it and 0x0000DD7B.
+   * - ``status_at_reset``
+     - Both resets low for eight ``pclk`` cycles, then ``presetn`` released and ``rst_n`` released 30, 45, 60, 90, 150, 300, 600, 1100 or 1800 ns later. ``APB_STATUS`` is read from the first ``pclk`` cycle after the APB domain leaves reset until bit 0 reads 0. Then ``TM_DURATION[0]``, ``TM_CAPACITY[0]``, ``RESEND_TIMEOUT``, ``ACK_INTERVAL``, ``TX_START`` and ``RX_START`` are written and read back. Last, the link carries 40 frames each way.
+     - No read that ends while ``rst_n`` is low returns bit 0 as 0. Every write ends without ``apb_pslverr``, and every register reads back its value.
+   * - ``crc_takeover``
+     - One block at a time, placed by hand. Lane 0 sends a copy with a bad frame check sequence, back to back, and lane 2 sends a good copy of the same block whose halfword 1 is transferred 3, 2, 1 or 0 cycles before lane 0's halfword 67, or 1 or 2 cycles after it. Then lane 0's copy is cut after 40 halfwords by a header beyond the window, and lane 2's halfword 1 comes 4, 3, 2 or 1 cycles before the cutting halfword, or 1 cycle after it.
+     - ``RX_CRC_ERRORS`` reads 0 when lane 2's halfword 1 comes no later than lane 0's halfword 67, or before the cutting halfword, and 1 when it comes after them. The block is received in every case.
+   * - ``window_full_clear``
+     - The peer sends no acknowledgment while the host offers 80 blocks of 32 words. Once ``STATUS`` shows a full window, ``LINK_EN`` is cleared, and then set again with new starting numbers and traffic.
+     - ``STATUS`` reads 0x3 with the window full, 0x0 after the write that clears ``LINK_EN`` and 300 cycles later, and 0x1 with ``TX_STATE`` at the new start after the restart.
 
 Each test ends by stopping both hosts and waiting until every frame has arrived, every block is acknowledged and the lanes are idle. It then reads ``TX_STATE`` (``tx_base`` and ``tx_next`` equal to the last sequence handed out), ``RX_STATE`` (``ack_limit`` equal to that sequence and ``rx_base`` equal to the peer's next sequence), ``STATUS`` (link enabled only) and, where no restart came between, ``TX_RESENDS`` (copies sent minus blocks sent).
 
@@ -153,7 +173,7 @@ These checks are active in every run outside reset.
    * - Scan
      - ``scan_out`` is 0.
    * - Watchdog
-     - A run stops with a failure when a test lasts more than 40,000 (workload), 60,000 (random), 15,000 (ack_interval_zero), 10,000 (reclaim, stale_ack, double_take and read_instant) or 50,000 cycles from its start, and a drain that takes over 10,000 to 40,000 cycles fails.
+     - A run stops with a failure when a test lasts more than 40,000 (workload), 60,000 (random), 30,000 (cut_copy), 20,000 (short_intervals, status_at_reset and window_full_clear), 15,000 (ack_interval_zero), 10,000 (reclaim, stale_ack, double_take, read_instant, read_at_reset and crc_takeover) or 50,000 cycles from its start, and a drain that takes over 10,000 to 40,000 cycles fails.
 
 A copy starts when its header first appears on the pins, not when it is taken, because a lane that the PHY holds keeps a header in its output register. A copy given earlier can also wait in the lane's queue for as long as the PHY stalls, which is why the resend age is judged only on a lane that was idle. Halfwords of a copy that has waited a whole timeout, or that a later copy has overtaken, do not count for the age.
 
@@ -292,7 +312,6 @@ What is not checked
 - The order among resend candidates and the exact lane that the weighted round robin picks. Only shares over many blocks are checked.
 - A new ``ack_out`` after each duplicate header, which has no stated latency.
 - Writes and core events in the same cycle on one counter, and an acknowledgment that frees a block in the cycle it is given to a lane. They cannot be placed from the ports, and the inverted-copy rule covers the second.
-- Whether ``RX_CRC_ERRORS`` counts a copy whose claim was taken over and which then fails. The specification says that its result is ignored, so the lane stall run does not read the counter.
 - Read-back of ``TONEMAP_COUNT`` at 0 or above 16, and of ``RESEND_TIMEOUT`` below 4, which the specification states only as behaviour.
 - The exact ``clk`` cycle at which ``LINK_EN`` takes effect, which is only known to lie within the APB write that sets it.
 - The earliest core cycle at which a read of a core register can take its value. The read_instant test checks only the latest.
@@ -302,7 +321,7 @@ What is not checked
 Results
 -------
 
-The runs below were made on the RTL with Verilator 5.046, the kit's cell models and the SRAM model, at ``+period_ns=12.8``, through the sign-off command on a shared machine under load from other jobs. The twelve runs took 34.0 s of processor time together. The acknowledgment latency is the worst figure in cycles over the number of timed blocks. Gate-level runs were not made here.
+The runs below were made on the RTL with Verilator 5.046, the kit's cell models and the SRAM model, at ``+period_ns=12.8``, through the sign-off command (``--only design,bench -j 8``) on a shared machine under load from other jobs. The twelve runs took 21.1 s together as the command counts them, and 3.3 s of wall time side by side. The bench check took 91 s of wall time, 86 s of it for the build. The acknowledgment latency is the worst figure in cycles over the number of timed blocks. Gate-level runs were not made here.
 
 .. list-table::
    :header-rows: 1
@@ -314,63 +333,81 @@ The runs below were made on the RTL with Verilator 5.046, the kit's cell models 
      - Figures
    * - ``workload``
      - 14,203
-     - 2.7 s
+     - 1.2 s
      - 5 over 339
      - ``block_cycles`` 30.81, ``m_axis_words_per_cycle`` 0.850, ``tx_copies_per_block`` 1.093
-   * - ``core_reset,apb_reset``
-     - 21,143
-     - 2.9 s
-     - 5 over 583
+   * - ``core_reset,apb_reset,read_at_reset,status_at_reset``
+     - 27,650
+     - 1.6 s
+     - 5 over 670
      -
    * - ``errors``
      - 24,625
-     - 4.0 s
+     - 2.0 s
      - 5 over 716
      - ``ack_errors`` 3
    * - ``lane_stall``
      - 25,184
-     - 3.9 s
+     - 2.9 s
      - 5 over 741
      -
-   * - ``host_stall``
-     - 16,659
-     - 3.4 s
-     - 5 over 418
+   * - ``host_stall,window_full_clear``
+     - 21,457
+     - 1.8 s
+     - 5 over 462
      -
-   * - ``wrap``
-     - 10,631
-     - 1.5 s
-     - 5 over 232
+   * - ``wrap,cut_copy``
+     - 32,653
+     - 3.1 s
+     - 5 over 448
      -
-   * - ``tonemap``
-     - 23,136
-     - 3.2 s
+   * - ``tonemap,short_intervals``
+     - 30,532
+     - 2.8 s
      - 5 over 744
      - shares 49, 25, 13 and 12%, ``lane2_longest_gap`` 263
    * - ``regs,read_instant``
      - 18,551
-     - 2.6 s
+     - 1.6 s
      - 5 over 411
      -
    * - ``frames,bank_contention``
      - 15,943
-     - 2.3 s
+     - 1.3 s
      - 5 over 168
      - ``m_axis_burst_words`` 820
    * - ``random +seed=1``
      - 19,721
-     - 3.5 s
+     - 1.7 s
      - 5 over 306
      -
    * - ``random +seed=2``
      - 18,750
-     - 2.7 s
+     - 1.6 s
      - 5 over 248
      -
-   * - ``reclaim,ack_interval_zero,stale_ack,double_take``
-     - 10,831
-     - 1.5 s
-     - 5 over 133
+   * - ``reclaim,ack_interval_zero,stale_ack,double_take,crc_takeover``
+     - 13,828
+     - 1.1 s
+     - 5 over 144
      -
 
-Every run passes on the RTL. The check behind ``make ack-latency``, run on these logs, reports a worst latency of 5 cycles in every run.
+The six tests added last fail on this RTL, each at its own check, so the five runs that hold them fail. Every other check of those runs passes, and the seven other runs pass. The check behind ``make ack-latency``, run on these logs, reports a worst latency of 5 cycles in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First failure on this RTL
+   * - ``cut_copy``
+     - In all six variants ``m_axis`` gives no word after U - 1 for the remaining 1,544 cycles of the wait, although U's bit is set in ``ack_out_bitmap``.
+   * - ``short_intervals``
+     - With lanes 0 and 3 in turn no block is sent, for both durations. With lanes 0 and 1 against 1 and 2, lane 1 carries all 30 blocks.
+   * - ``read_at_reset``
+     - 13 of the 40 reads, with ``rst_n`` falling 62.05 to 98.05 ns after the setup phase, end without ``apb_pslverr`` and with 0x00000000.
+   * - ``status_at_reset``
+     - The first read returns bit 0 as 0 while ``rst_n`` is low (releases from 90 ns on), and with the shorter delays the first write after it ends with ``apb_pslverr``.
+   * - ``crc_takeover``
+     - ``RX_CRC_ERRORS`` reads 1 with lane 2's halfword 1 one cycle before lane 0's halfword 67, and with it two cycles before the cutting halfword.
+   * - ``window_full_clear``
+     - ``STATUS`` reads 0x2 after ``LINK_EN`` is cleared, and still 300 cycles later.
