@@ -269,29 +269,29 @@ The checks were run on E8's final database and its chain report, one or two at a
 Mutants
 -------
 
-The sign-off command's mutant check changes one operator, condition, constant or reset of the RTL at a time and runs every bench run on each change. Four mutants survived the sign-off run T7. Two of them are caught by the bank_contention and read_instant tests, which act on the ports only. The other two change no port in any cycle, for the reasons below, and stay survivors. The mutant check alone (``--only mutants``) on this bench caught 29 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic, and passed.
+The sign-off command's mutant check changes one operator, condition, constant or reset of the RTL at a time and runs every bench run on each change. In F1 it caught 29 of the 30 mutants drawn over all modules, where one more was proved equivalent and two were set aside, and 19 of the 20 drawn in control logic, where one was set aside, and passed. The table gives the mutants that an earlier bench missed or that survive. Two of them change no port in any cycle, for the reasons below, and stay survivors.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Change
-     - Outcome
+     - Outcome in F1
    * - ``lag_tx_lane``, lane 3, line 223
      - A bank request that is not granted is dropped for a cycle instead of held.
-     - Caught by ``bank_contention``. When the host's write met the lane's first read, the first payload halfword came 5 cycles after halfword 1, against 3 with the banks free.
-   * - ``lag_regs``, line 418
+     - Caught by ``bank_contention`` (mutant 99). When the host's write met the lane's first read, the first payload halfword came 5 cycles after halfword 1, against 3 with the banks free.
+   * - ``lag_regs``, line 420
      - ``core_rdata`` loads in every ``clk`` cycle except the one that performs the access.
-     - Caught by ``read_instant``. Every read returned ``tx_base`` from after the acknowledgment.
+     - Caught by ``read_instant`` (mutant 102). Every read returned ``tx_base`` from after the acknowledgment.
    * - ``lag_tx_lane``, lane 2, line 384
      - ``out_slot`` loads at every edge of the serializer clock, not only with a new halfword.
-     - Survives, no difference at the ports.
-   * - ``lag_tx_sched``, line 156
-     - ``send_seq`` has no reset.
-     - Survives, no difference at the ports.
+     - Survives (mutant 103), no difference at the ports.
    * - ``lag_rx_window``, line 112
      - ``block_end_slot[m] == s`` stuck at 1 in ``slot_ending``.
-     - Survives, no difference at the ports (below). It was drawn after the claim path of the receive window changed, which moved the lines that the draw picks from.
+     - Survives (mutant 20), no difference at the ports (below).
+   * - ``lag_tx_sched``, line 155
+     - ``send_seq`` has no reset.
+     - Set aside by the check (mutant 106). No port differs (below).
 
 In a transmit lane, ``out_slot`` and ``lane_tx_valid`` load at the same edges, those at which ``lane_tx_ready`` opens the serializer clock. ``lane_tx_valid`` takes ``produce`` there, and the unmutated ``out_slot`` loads only when ``produce`` is 1. The window reads the slot one cycle later as ``taken_slot`` and uses it only together with ``halfword_taken``, which is the registered ``lane_tx_valid`` and ``lane_tx_ready`` of the same cycle. Whenever ``lane_tx_valid`` is 1, the last edge of the serializer clock had ``produce`` at 1, and at that edge both designs loaded the same value (``current_slot`` or ``entry_slot``, which do not depend on ``out_slot``). The mutant therefore differs only in cycles where the window ignores the slot.
 
@@ -321,7 +321,7 @@ What is not checked
 Results
 -------
 
-The runs below were made on the RTL with Verilator 5.046, the kit's cell models and the SRAM model, at ``+period_ns=12.8``, through the sign-off command (``--only design,bench -j 8``) on a shared machine under load from other jobs. The twelve runs took 21.1 s together as the command counts them, and 3.3 s of wall time side by side. The bench check took 91 s of wall time, 86 s of it for the build. The acknowledgment latency is the worst figure in cycles over the number of timed blocks. Gate-level runs were not made here.
+The runs below are those of F1, the sign-off command's lock, design, bench, mutants and coverage groups (``--only``, six threads) on the RTL and bench of ea7a5ef, with Verilator 5.046, the kit's cell models and the SRAM model, at ``+period_ns=12.8``, on a machine that was running a layout beside it. The twelve runs took 23.0 s of wall time one after another, and the bench group 130 s, most of it for the build. The acknowledgment latency is the worst figure in cycles over the number of timed blocks. Gate-level runs were not made here.
 
 .. list-table::
    :header-rows: 1
@@ -333,42 +333,42 @@ The runs below were made on the RTL with Verilator 5.046, the kit's cell models 
      - Figures
    * - ``workload``
      - 14,203
-     - 1.2 s
+     - 1.5 s
      - 5 over 339
      - ``block_cycles`` 30.81, ``m_axis_words_per_cycle`` 0.850, ``tx_copies_per_block`` 1.093
    * - ``core_reset,apb_reset,read_at_reset,status_at_reset``
-     - 27,650
-     - 1.6 s
-     - 5 over 670
+     - 29,165
+     - 3.1 s
+     - 5 over 669
      -
    * - ``errors``
      - 24,625
-     - 2.0 s
+     - 2.5 s
      - 5 over 716
      - ``ack_errors`` 3
    * - ``lane_stall``
      - 25,184
-     - 2.9 s
+     - 1.4 s
      - 5 over 741
      -
    * - ``host_stall,window_full_clear``
      - 21,457
-     - 1.8 s
+     - 2.3 s
      - 5 over 462
      -
    * - ``wrap,cut_copy``
-     - 32,653
-     - 3.1 s
+     - 25,087
+     - 2.7 s
      - 5 over 448
      -
    * - ``tonemap,short_intervals``
-     - 30,532
+     - 28,262
      - 2.8 s
      - 5 over 744
      - shares 49, 25, 13 and 12%, ``lane2_longest_gap`` 263
    * - ``regs,read_instant``
      - 18,551
-     - 1.6 s
+     - 1.4 s
      - 5 over 411
      -
    * - ``frames,bank_contention``
@@ -378,7 +378,7 @@ The runs below were made on the RTL with Verilator 5.046, the kit's cell models 
      - ``m_axis_burst_words`` 820
    * - ``random +seed=1``
      - 19,721
-     - 1.7 s
+     - 1.5 s
      - 5 over 306
      -
    * - ``random +seed=2``
@@ -392,13 +392,15 @@ The runs below were made on the RTL with Verilator 5.046, the kit's cell models 
      - 5 over 144
      -
 
-The six tests added last fail on this RTL, each at its own check, so the five runs that hold them fail. Every other check of those runs passes, and the seven other runs pass. The check behind ``make ack-latency``, run on these logs, reports a worst latency of 5 cycles in every run.
+Every run passes. The check behind ``make ack-latency``, run on these logs, reports a worst latency of 5 cycles in every run.
+
+Each of the six tests added for the defects at the ports was run on the RTL of release 1.1 (4e72646), where it fails at its own check while every other check of its run passes:
 
 .. list-table::
    :header-rows: 1
 
    * - Test
-     - First failure on this RTL
+     - First failure on the RTL of 4e72646
    * - ``cut_copy``
      - In all six variants ``m_axis`` gives no word after U - 1 for the remaining 1,544 cycles of the wait, although U's bit is set in ``ack_out_bitmap``.
    * - ``short_intervals``
