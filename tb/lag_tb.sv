@@ -1624,13 +1624,7 @@ module lag_tb;
   task automatic core_reset(int hold);
     @(clk_drive);
     rst_n = 1'b0;
-    link_known = 0;
-    link_since = cycle;
-    peer_tx_enabled = 1'b0;
-    peer_rx_enabled = 1'b0;
-    peer_ack_enabled = 1'b0;
-    flush_all();
-    reset_register_model();
+    core_reset_bookkeeping();
     cycles(hold);
     rst_n = 1'b1;
   endtask
@@ -1760,6 +1754,18 @@ module lag_tb;
   endtask
 
   // single-word frames until the next block falls in the given slot
+  task automatic wait_window_full(int step, int limit, output bit full);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    data = '0;
+    while (data[1] == 1'b0 && cycle - start <= limit) begin
+      cycles(step);
+      apb_read(REG_STATUS, data);
+    end
+    full = data[1];
+  endtask
+
   task automatic fill_to_slot(int slot);
     lag_frame frame;
     wait_tx_idle(4000);
@@ -2208,6 +2214,7 @@ module lag_tb;
 
   task automatic test_host_stall();
     logic [31:0] data;
+    bit full;
     longint start;
     longint idle_since;
     int count_before;
@@ -2252,15 +2259,9 @@ module lag_tb;
 
     // the peer's host stalls, the design must not pass ack_limit + 64
     peer_host_stall = 1'b1;
-    start = cycle;
-    data = '0;
-    while (data[1] == 1'b0) begin
-      cycles(200);
-      apb_read(REG_STATUS, data);
-      if (cycle - start > 10000) begin
-        fail("the transmit window never fills while the peer's host stalls");
-        break;
-      end
+    wait_window_full(200, 10000, full);
+    if (!full) begin
+      fail("the transmit window never fills while the peer's host stalls");
     end
     cycles(500);
     apb_expect(REG_STATUS, 32'h3, 32'h3);
@@ -3434,22 +3435,17 @@ module lag_tb;
   // With no acknowledgment from the peer the host fills the transmit window, and clearing LINK_EN empties it
   task automatic test_window_full_clear();
     logic [31:0] data;
-    longint start;
+    bit full;
     peer_ack_quiet = 1'b1;
     bring_up(32'h08_08_08_08, 16'h0E00, 16'h0F00);
     peer_tx_enabled = 1'b0;
     for (int k = 0; k < 80; k++) begin
       host_plan.push_back(make_frame(random, 8000 + k, BLOCK_WORDS, 4));
     end
-    start = cycle;
-    data = '0;
-    while (data[1] == 1'b0) begin
-      cycles(100);
-      apb_read(REG_STATUS, data);
-      if (cycle - start > 8000) begin
-        fail("the transmit window does not fill without acknowledgments");
-        return;
-      end
+    wait_window_full(100, 8000, full);
+    if (!full) begin
+      fail("the transmit window does not fill without acknowledgments");
+      return;
     end
     apb_expect(REG_STATUS, 32'h3);
 
