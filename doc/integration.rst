@@ -95,7 +95,7 @@ Reset and link start
 After power-up the block is brought into operation in this order:
 
 1. Hold ``rst_n`` and ``presetn`` low with both clocks running, then release them.
-2. Wait until ``APB_STATUS`` bit 0 reads 0. It returns to 0 between 4 and 6 ``pclk`` edges after the core reset ends, and a core register access before that ends with ``apb_pslverr`` and has no effect.
+2. Wait until ``APB_STATUS`` bit 0 reads 0. It returns to 0 between 4 and 6 ``pclk`` edges after the core reset ends, and reads 1 in the first two ``pclk`` cycles after the APB domain leaves reset. A core register access while it reads 1 ends with ``apb_pslverr`` and has no effect, except in those first two cycles, where the access waits until the state of the core reset is known.
 3. Write the tone map, whose capacities are all 0 after reset, then ``RESEND_TIMEOUT``, ``ACK_INTERVAL``, ``TX_START`` and ``RX_START``.
 4. Set ``CTRL.LINK_EN``.
 
