@@ -47,7 +47,7 @@ scan: $(FLOW_BUILD)/5_1_scan.odb
 cts: $(FLOW_BUILD)/5_2_cts.odb
 groute: $(FLOW_BUILD)/5_3_groute.odb
 droute: $(FLOW_BUILD)/5_4_droute.odb
-eco: $(FLOW_BUILD)/6_2_eco.odb
+eco: $(FLOW_BUILD)/6_3_fix.odb
 finish: $(FLOW_BUILD)/6_final.odb
 final-extract: $(FLOW_BUILD)/6_final_max.spef
 gds: $(FLOW_BUILD)/6_final.gds
@@ -95,8 +95,8 @@ $(FLOW_BUILD)/5_3_groute.digest: $(FLOW_BUILD)/5_2_cts.odb $(SRAM_ANTENNA_LEF) F
 $(FLOW_BUILD)/5_4_droute.digest: $(FLOW_BUILD)/5_3_groute.odb FORCE
 	$(call digest,$(FLOW_BUILD)/5_3_groute.odb flow/droute.tcl $(FLOW_SETTINGS))
 
-$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_2_eco.odb FORCE
-	$(call digest,$(FLOW_BUILD)/6_2_eco.odb flow/finish.tcl $(FLOW_SETTINGS))
+$(FLOW_BUILD)/6_final.digest: $(FLOW_BUILD)/6_3_fix.odb FORCE
+	$(call digest,$(FLOW_BUILD)/6_3_fix.odb flow/finish.tcl $(FLOW_SETTINGS))
 
 $(FLOW_BUILD)/6_final.gds.digest: $(FLOW_BUILD)/6_final.odb FORCE
 	$(call digest,$(FLOW_BUILD)/6_final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
@@ -195,9 +195,23 @@ $(eval $(call eco_round,6_1_eco,5_4_droute,5_5_extract))
 $(eval $(call extract,6_2_extract,6_1_eco,6_2_extract,{}))
 $(eval $(call eco_round,6_2_eco,6_1_eco,6_2_extract))
 
+# setup fix
+# The last setup misses are mended by sizing alone on the extraction of the
+# second round's routes, since buffers would be timed on the estimate (T37:
+# -0.040 ns at the final extraction after +0.014 ns in the round).
+$(eval $(call extract,6_3_extract,6_2_eco,6_3_extract,{}))
+
+$(FLOW_BUILD)/6_3_fix.digest: $(FLOW_BUILD)/6_2_eco.odb $(FLOW_BUILD)/6_3_extract_max.spef FORCE
+	$(call digest,$(FLOW_BUILD)/6_2_eco.odb $(foreach rc,max nom min,$(FLOW_BUILD)/6_3_extract_$(rc).spef) flow/fix.tcl $(FLOW_SETTINGS) $(FLOW_SDC))
+
+$(FLOW_BUILD)/6_3_fix.odb: $(FLOW_BUILD)/6_3_fix.digest
+	LAG_FIX="6_2_eco 6_3_extract 6_3_fix" $(OPENROAD) flow/fix.tcl > $(FLOW_LOGS)/6_3_fix.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_fix.log; exit 1; }
+	@grep -h "^fix:" $(FLOW_LOGS)/6_3_fix.log
+	@cat $(FLOW_REPORTS)/6_3_fix_before_timing.txt $(FLOW_REPORTS)/6_3_fix_repair_timing.txt
+
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.digest
-	LAG_FINISH=6_2_eco $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_3_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_3_finish.log; exit 1; }
-	@grep -h "ANT-0002" $(FLOW_LOGS)/6_3_finish.log
+	LAG_FINISH=6_3_fix $(OPENROAD) flow/finish.tcl > $(FLOW_LOGS)/6_4_finish.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_4_finish.log; exit 1; }
+	@grep -h "ANT-0002" $(FLOW_LOGS)/6_4_finish.log
 
 $(eval $(call extract,6_4_extract,6_final,6_final,final,$(FLOW_SDC)))
 
