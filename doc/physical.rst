@@ -433,7 +433,9 @@ The stage then repairs slew and capacitance with ``buf_1`` and ``clkbuf_1`` kept
 
 The round runs twice. The first round's reroute and diodes leave a few long nets over the slew limit (T24: 46 pins at ss on three nets, ``net2605`` among them, which runs 1,000 um to ten loads in ``u_tx_arb2``), and its pin-diode rounds moved the antenna fault from net to net in the receive window's cluster and left one (``u_rx_window/_07925_``, 570.55). The second round works on the extraction of the first one's routes (``6_2_extract``) and writes ``6_2_eco.odb``. With timing already met it changes little: in T25 it inserted 62 buffers, resized 103 cells, added 34 hold cells and routed 2,154 nets again, its antenna passes found 21 and then 2 nets and left none, and no slew pin was left over. A second round in E10, before the long-net step and the repair margins existed, had taken back 0.21 ns of the setup that the first one repaired; T25's second round changed setup by +0.011 ns. With the repair margins the round routes about 7,800 nets again (T12, T15), against 2,952 without them (T10), and sign-off then read setup 0.4 to 0.5 ns worse than the round's estimate. The nets that the round rerouted kept their extracted load within a few percent (``net3175``: 0.388 pF before the round, 0.395 pF after it), so most of that difference lay in the estimate of the changed nets and not in the reroute.
 
-``flow/finish.tcl`` reports the antennas of the second round's database. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
+A setup fix follows the second round (``flow/fix.tcl``). The round's buffers are timed on the placement estimate until they are routed, so its last setup figure can be optimistic by about 0.1 ns on the extraction of its routes (T37: +0.014 ns in the round, -0.040 ns at the final extraction). The fix reads the extraction of the second round's routes and repairs setup by sizing and pin swaps alone, to a margin of 0.1 ns, so that every net keeps its extracted wire. Only the changed cells move, each with a site of padding on both sides against npc.2, and only their nets are routed again, with up to three antenna passes. It writes ``6_3_fix.odb``.
+
+``flow/finish.tcl`` reports the antennas of the fix stage's database. Fill cells (``fill_1`` to ``fill_8``) then take every free site, ``global_connect`` joins their rails, and the stage writes ``6_final.odb`` and ``6_final.def``. The extract stage then extracts the final database at all three corners in a session of its own, since extraction drops the router's patches, and reports its timing in ``reports/final_timing.txt``.
 
 Stream out
 ~~~~~~~~~~
