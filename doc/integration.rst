@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. T30, the ``make signoff`` of release 1.1's flow, built both configurations from synthesis and signed off the base on the installed kit; its late configuration failed one sign-off item, the port registers' skew. T32 and T34 rebuilt the late configuration with the late ECO's port balance and slew stage, and T34 signed off both configurations of release 1.1 and wrote the hand-off views of both kits (see `Open items`_). Release 1.0, signed off on both kits by T25 and L12 and rebuilt by T28, is superseded. The figures below are T30's unless a run is named (T34 kept T30's base), the runs are recorded in Runs, and the limits that remain are under `Open items`_.
+``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. T30, the ``make signoff`` of release 1.1's flow, built both configurations from synthesis and signed off the base on the installed kit; its late configuration failed one sign-off item, the port registers' skew. T32 and T34 rebuilt the late configuration with the late ECO's port balance and slew stage, and T34 signed off both configurations of release 1.1 and wrote the hand-off views of both kits (see `Open items`_). Release 1.0, signed off on both kits by T25 and L12 and rebuilt by T28, is superseded. The figures below are those of release 1.1 (4e72646), T30's unless a run is named (T34 kept T30's base), the runs are recorded in Runs, and the limits that remain are under `Open items`_. Main mends six defects at the ports after release 1.1 and has its own layout, whose base T38 signed off. Its die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, so the pins and banks placed from the core's edges and channels move with it, and its ``clk`` registers arrive 3.433 ns after the pin's edge at ss on average. These notes give main's layout once both of its configurations are signed off.
 
 Outline
 -------

@@ -12,19 +12,19 @@ lag,bench_m_axis_words_per_cycle,0.85
 lag,bench_steady_end_ns,111245
 lag,bench_steady_start_ns,32397
 lag,bench_tx_copies_per_block,1.093
-lag,cell_area_um2,792997
-lag,core_area_um2,6.15774e+06
-lag,die_area_um2,6.26532e+06
-lag,excepted_endpoints,4886
+lag,cell_area_um2,803263
+lag,core_area_um2,6.15681e+06
+lag,die_area_um2,6.26438e+06
+lag,excepted_endpoints,4880
 lag,exceptions,21
-lag,hold_slack_ns,0.066283
+lag,hold_slack_ns,0.077534
 lag,max_delays_ns,12.8
 lag,period_ns,12.8
-lag,power_mw,138.763
-lag,setup_slack_ns,0.111329
-lag,synth_cells,48913
-lag,timed_endpoints,52696
-lag,wire_length_um,6.80417e+06
+lag,power_mw,137.95
+lag,setup_slack_ns,0.102529
+lag,synth_cells,49202
+lag,timed_endpoints,52565
+lag,wire_length_um,6.96249e+06
 lag_late,bench_ack_errors,3
 lag_late,bench_block_cycles,30.81
 lag_late,bench_cycles,14203

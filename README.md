@@ -4,11 +4,26 @@
 
 ![Routed layout](runs/routed.png)
 
-The picture is metal 1 to 5 of the base's final GDS from run T30 (`make signoff FLOW_THREADS=7 THREADS=8` of release 1.1's base flow), which T32 and T34 kept, drawn by `scripts/routed_picture.py` as `make routed-picture` does: met1 blue, met2 pink, met3 green, met4 orange, met5 violet. The SRAMs' own metal shows inside their outlines. The layout by unit after placement is `runs/place_units.png`, from an earlier run.
+The picture is metal 1 to 5 of the base's final GDS from run T38 (`make signoff FLOW_THREADS=8 THREADS=7` of 839448e in T37's build folder), drawn by `scripts/routed_picture.py` as `make routed-picture` does: met1 blue, met2 pink, met3 green, met4 orange, met5 violet. The SRAMs' own metal shows inside their outlines. The layout by unit after placement is `runs/place_units.png`, from an earlier run.
+
+## Port mends after release 1.1
+
+Main mends six defects that were found at the ports of release 1.1. Each has a test in the bench that fails on release 1.1's RTL and passes on main's (Verification, Results):
+
+- The receive stream stopped for good after a good block that was followed on its lane by a copy cut two or three halfwords in (`cut_copy`). The cut copy's kill removed the previous block's queued words, because the lane's count of queued words restarted only with a grant.
+- `RX_CRC_ERRORS` counted a failing copy whose claim was taken over one cycle before its end (`crc_takeover`).
+- Tone-map intervals of one cycle stalled the transmitter, and a lane lost the first cycle of every interval in which it gained capacity (`short_intervals`). The scheduler now weighs and admits the lanes by the capacities of the cycle in which it decides.
+- A core reset at the end of an APB read could end the read with OKAY and data 0 (`read_at_reset`). The core's read data register has no reset now.
+- `APB_STATUS` bit 0 read 0 in the first two `pclk` cycles after an APB reset while the core was in reset (`status_at_reset`).
+- `STATUS` bit 1 stayed set after `LINK_EN` was cleared with a full window (`window_full_clear`).
+
+The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO).
+
+The base configuration of main is signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups), with every own check of the base passing and rejecting its bad input, and wrote the base's hand-off views. The late configuration of main is not signed off, because T38's late chain had not ended when this commit was made. Release 1.1 (4e72646) is the last commit whose two configurations are signed off. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
 ## Release 1.1
 
-Release 1.1 is the commit on main that carries this README; its design and flow files are those of ff3553d, on which T34 ran, but for a mended `eco/late_slew.tcl`, whose stage writes the same database as T34's on T34's input (V2; Runs, Late configuration of release 1.1). It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The late kit's ECO gains two steps: clock delay cells in front of the leaf buffers whose registers on port paths arrive too early (`eco/port_balance.tcl`), and a last stage that splits the nets still over their slew limit (`eco/late_slew.tcl`) (Integration notes, Late kit). The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
+Release 1.1 is commit 4e72646. Its design and flow files are those of ff3553d, on which T34 ran, but for a mended `eco/late_slew.tcl`, whose stage writes the same database as T34's on T34's input (V2; Runs, Late configuration of release 1.1). It builds the `clk` tree with the flow's own script (`flow/cts.tcl`; Physical design, Clock trees) in place of the tree builder's binary tree: a root and trunk of `clkinv_16` at the clock pin, spine and rib inverters, branch and leaf `clkbuf_16` grouped by load, every clock gate an `sdlclkp_4` that drives its registers or its own leaf or branch cells, and the large gated nets tapped higher on the trunk. It mends the ECO round's long-net step, which stopped on a port among the slew or capacitance violators. The late kit's ECO gains two steps: clock delay cells in front of the leaf buffers whose registers on port paths arrive too early (`eco/port_balance.tcl`), and a last stage that splits the nets still over their slew limit (`eco/late_slew.tcl`) (Integration notes, Late kit). The RTL, testbench, outline, pins and SRAM placement are those of release 1.0.
 
 Both configurations are signed off:
 
@@ -30,7 +45,7 @@ T34 ran in the build folder of T30 and T32, so it did not build every stage itse
 | every sign-off group, both modes, every corner, both configurations | SIGNOFF PASS | SIGNOFF PASS for both (T34), and with the release bars (T33, T35) | SIGNOFF PASS | met |
 | own checks | pass | pass in both configurations (T34) | pass | met |
 
-Two targets of 1.1 are missed, each under Status (Open) with its best figure and what limits it, and on the pending list under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read: the mean arrival, which three trees missed (the builder's binary tree, the builder's tree with the gated nets driven by their gates, and the flow's own tree), and the overflow, which the trees of C13, C15 and T30 raised above 1.0's 53. The trials of the tree are C8 to C29 in `runs/runs.rst` (Clock tree depth, Clock tree by script); the late configuration's runs are T32 to T35 (Late configuration of release 1.1).
+Two targets of 1.1 are missed, each under Status (Open) with its best figure and what limits it, and on the pending list under keys of the project's own (`release-1.1:*`), which the sign-off verdicts do not read: the mean arrival, which three trees missed (the builder's binary tree, the builder's tree with the gated nets driven by their gates, and the flow's own tree), and the overflow, which the trees of C13, C15 and T30 raised above 1.0's 53. The trials of the tree are C8 to C29 in `runs/runs.rst` (Clock tree depth, Clock tree by script); the late configuration's runs are T32 to T35 (Late configuration of release 1.1). To rebuild release 1.1, check out 4e72646 in a clean clone and run `make signoff FLOW_THREADS=7 THREADS=8` there; its README, records and `runs/signoff.csv` are those of that commit.
 
 ## Release 1.0
 
@@ -38,46 +53,49 @@ Release 1.0 is commit 7846ad2, signed off in both configurations and superseded 
 
 ## Targets and results
 
-Base figures are T34's sign-off of the base that T30 built (`make signoff`: every group, both modes, three corners, `--record`; every figure as in T30's), and the late kit's are T34's sign-off of the late chain. Both are in `runs/signoff.csv`, the worst base paths of each mode in `runs/t30_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Base figures are those of main, from T38's sign-off (`make signoff`: every group, both modes, three corners, `--record`) and own checks. The late kit's figures are release 1.1's (T34), since main's late configuration is not signed off. `runs/signoff.csv` holds T38's `lag` rows and T34's `lag_late` rows, the worst base paths of each mode are in `runs/t38_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs are in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
-| Target | Specification | Base (T34) | Late kit (T34) |
+| Target | Specification | Base of main (T38) | Late kit of release 1.1 (T34) |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.111 ns at ss in mode func | met in both modes at every corner, worst +0.136 ns at ss |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.066 ns | met in both modes, worst +0.082 ns |
-| Clock-pin slew | 150 ps at tt | met, 133.8 ps at worst | met, 134.4 ps at worst |
-| Registers on port paths about the mean clock arrival | 500 ps | met, 0.488 ns at ss | met, 0.389 ns at ss |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.103 ns at ss in mode func | met in both modes at every corner, worst +0.136 ns at ss |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.078 ns | met in both modes, worst +0.082 ns |
+| Clock-pin slew | 150 ps at tt | met, 133.2 ps at worst | met, 134.4 ps at worst |
+| Registers on port paths about the mean clock arrival | 500 ps | met, 0.477 ns at ss | met, 0.389 ns at ss |
 | Slew and capacitance | the library's limits | met, no pin over | met, no pin over |
 | Antennas | none | none | none |
 | DRC, LVS | clean | clean (SRAMs as black boxes, density not checked) | clean (same limits) |
-| Banned cells | none in the late kit | 12,010 in the base (`scripts/count_banned.tcl`) | 0 (`scripts/count_banned.tcl`, which rejects the base) |
-| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | the same RTL, 30.81 |
-| Receive to acknowledgment | at most 5 cycles | worst 5 cycles in T34's workload run, 4 in the claim bench | the same RTL |
-| Size | about 36,000 cells | 48,913 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,917 in the late kit's synthesis |
-| Starting utilization | 45%, 3:2 outline | 44.98%, core 3038.76 um by 2026.40 um, die 6,265,321 um2 (locked goal at most 6,348,000) | outline and pins frozen |
+| Banned cells | none in the late kit | 11,754 in the base (`scripts/count_banned.tcl`) | 0 (`scripts/count_banned.tcl`, which rejects the base) |
+| Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | 30.81 |
+| Receive to acknowledgment | at most 5 cycles | worst 5 cycles in T38's workload run, 4 in the claim bench | the same RTL as its base |
+| Size | about 36,000 cells | 49,202 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,917 in the late kit's synthesis |
+| Starting utilization | 45%, 3:2 outline | 44.98%, core 3038.30 um by 2026.40 um, die 6,264,380 um2 (locked goal at most 6,348,000) | outline and pins of its base frozen |
 | Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database, with its self-test | frozen |
 | Layers | signals met1 to met4, grid met4 and met5 | routing check clean | routing check clean, SRAMs in the base's places (`scripts/check_macros_frozen.tcl`) |
-| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.47 mV) at 138.8 mW | 0.32% (5.84 mV) at 142.0 mW |
+| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.49 mV) at 137.95 mW | 0.32% (5.84 mV) at 142.0 mW |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL, the testbench with its reference model and a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree and two ECO rounds, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, port register balance and slew stage, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), and the sign-off of both configurations of release 1.0 and of release 1.1, each with its release runs.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL with the six port mends after release 1.1, the testbench with its reference model and a test for each mend, a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree, two ECO rounds and the setup fix, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, port register balance and slew stage, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), the sign-off of both configurations of release 1.0 and of release 1.1, each with its release runs, and the sign-off of main's base.
 
-In T34 every group of the sign-off command passed for both configurations in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals, and for the late configuration the frozen outline and pins as well. The own checks ran on the final databases and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 768 flops, at least 832 bits through each), the chain order, the domain check (11,630 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst), the power by group report's table check, the banned-cell count of the late configuration (0, rejecting the base's 12,010) and its frozen SRAM places (rejecting two moved banks). `make handoff` and `make late-handoff` wrote the views of both kits.
+In T38 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on the final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 765 flops, at least 829 bits through each), the chain order, the domain check (11,598 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. The banned-cell count read 11,754 in the base, and `make handoff` wrote the base's views.
 
 Open:
-- No `make signoff` of release 1.1's final flow has run from an empty build folder in one go. T30 built the base from an empty build folder; T34 found its stages' inputs unchanged and signed it off again, and signed off the late chain that T32 and T34 built in the same folder (Release 1.1).
-- The `clk` mean arrival is 3.36 ns at ss on the final database, against the release target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them, which cost 0.24 ns after the tree stage; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
-- Global routing ends with 113 overflows (1.0: 53), against the release target of 53 or fewer (on the pending list). They lie in the row of tiles at the south banks' top edge, whose tiles hold the data pins and a 0.8 um strip of each bank and have a vertical capacity of 0 to 2. Release 1.0's tree stage on the same scan database repeats 1.0's 53 (G20) with the same nets in that row and no fewer guides over the banks, so the new tree adds no demand there; which of the row's tiles the router uses differs between the runs (read from the guides and reports, not traced inside the router). `global_route -grid_origin` did not move the routing grid (G21, G22). Detailed routing then ends clean.
-- The tree's balancing put 140 clock delay cells in (1.0: 78), although the clock network has 1,741 cells against 3,267; the late ECO adds 15 more in front of leaf buffers.
-- The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain now splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off and a change would rebuild the base.
-- The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes. It changes little (T30: 55 buffers of design repair, 8 of setup repair and 18 hold cells, with 2,181 nets routed again), but the post-route repair is not the single scripted round with no whole-block repair that was planned.
-- The cell count is 48,913 against the planned 36,000, with the lane FIFO depth at the low end of its range.
-- The worst base hold path at sign-off (+0.066 ns at ff) runs from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD`, and the worst setup path (+0.111 ns at ss) from `u_tx_sched/take_valid_reg` through the transmit window's buffered fan-out into `u_tx_window/resend_seq_reg[3]`. In the late configuration (T34) the worst setup path (+0.136 ns at ss) runs from `u_regs/link_enable_reg` into `u_rx_lane1/block_end_valid_reg`, and the worst hold path (+0.082 ns at ff) is the base's, from `scan_in[9]` into `u_rx_arb2/rdata_reg[18]/SCD` (`runs/t34_late_*.txt`).
-- Two mutants survive the bench, and the sign-off's mutants group passes with them: 102, `out_slot` of transmit lane 2 loading at every serializer edge, and 105, `send_seq` of the scheduler without reset. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
+- Main's late configuration is not signed off. T38 started its late chain on the new base, and the chain had not ended when this commit was made, so the late kit ECO of the mended RTL has no sign-off and no `signoff run --release` has run on main. The late figures in this README are release 1.1's.
+- `signoff run --release` has not run on main's base either.
+- The `clk` mean arrival is 3.43 ns at ss on main's final database (T38; release 1.1: 3.36 ns), against the release 1.1 target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.21 ns at T37's, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
+- Global routing ends with 102 overflows in T37 (release 1.1: 113, 1.0: 53), against the release 1.1 target of 53 or fewer (on the pending list). In release 1.1 they lay in the row of tiles at the south banks' top edge, whose tiles hold the data pins and a 0.8 um strip of each bank and have a vertical capacity of 0 to 2, and release 1.0's tree stage on the same scan database repeated 1.0's 53 (G20) with the same nets in that row, so the new tree added no demand there (read from the guides and reports, not traced inside the router). `global_route -grid_origin` did not move the routing grid (G21, G22). All 22 congested tiles of T37's report lie in that row again, on SRAM data nets. Detailed routing then ends clean.
+- The floorplan sizes the core from the synthesized area, so main's die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, and the pins and banks that are placed from the core's edges and channels move with it. The integration notes give release 1.1's outline, pins and arrivals.
+- The tree's balancing put 36 clock delay cells in at T37's tree stage (release 1.1: 140), and the base's clock network has 1,675 cells (18.37 mW of 137.95 mW, `make power-groups` on T38); the late ECO of release 1.1 added 15 more delay cells in front of leaf buffers.
+- The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off.
+- The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes, and its buffers are timed on the placement estimate, which in T37 left -0.040 ns at the final extraction. The setup fix after it sizes cells on the extraction and closed that (T38: +0.103 ns at sign-off), but the post-route repair is still not the single scripted round with no whole-block repair that was planned.
+- The cell count is 49,202 against the planned 36,000, with the lane FIFO depth at the low end of its range.
+- The worst base setup path at sign-off (+0.103 ns at ss, T38) runs from `u_rx_window/header_select_reg[150]` through the receive window's claim logic into `u_rx_window/slot_owner_reg[35]`, and the worst hold path (+0.078 ns at ff) from `ack_in_bitmap[24]` into `u_tx_window/port_bitmap_reg[24]` (`runs/t38_*.txt`).
+- Two mutants survive the bench, and the sign-off's mutants group passes with them: 20, the slot compare of the receive window's end report stuck at 1, and 103, `out_slot` of transmit lane 2 loading at every serializer edge; 106, `send_seq` of the scheduler without reset, is set aside by the check. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
+- The interface's rule for one word per cycle across blocks on `m_axis` holds only while the next block's words do not wait for a buffer bank; a run of one-word blocks or other lanes' writes can delay it by more than any fixed lead, and the bench measures it only as throughput.
 - DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density.
 - The ECO round's long-net step passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
-- The flow's clock report (`scripts/clock_report.tcl`, `make clock-arrivals`) undercounts the registers on port paths: it keeps one path to each output, so it finds 431 where sign-off finds 727 (T30's late database). Its port-register figures in the runs record and the integration notes carry that; the port skew that is signed off is sign-off's own. The report is an input of the tree stage's digest and is unchanged.
-- The protocol models (`make model`, outside CI) pass (`doc/protocol_models.rst`).
+- The flow's clock report (`scripts/clock_report.tcl`, `make clock-arrivals`) undercounts the registers on port paths: it keeps one path to each output, so it finds 426 where sign-off finds 722 (T38). Its port-register figures carry that; the port skew that is signed off is sign-off's own.
+- The protocol models (`make model`, outside CI) pass (`doc/protocol_models.rst`); they were not run again on the mended RTL, which they do not read.
 
 ## Use
 
@@ -87,7 +105,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command on the lock, design, bench, mutants and coverage, the flow through global placement with its checks, the floorplan and four-state checks with their self-tests on bad inputs, and the sign-off command's early run on the placed database. `make eco` runs the flow through detailed routing, extraction and the two ECO rounds, `make finish` adds fill, `make gds` streams the GDS, `make final-extract` extracts the final database and reports its timing, `make routed-picture` draws the GDS, `make handoff` writes the hand-off views, and `make signoff` does all of that from a clean checkout, runs the whole sign-off and the own checks, and then builds, checks and signs off the late kit ECO and writes the hand-off views of both kits, which takes hours. `make late-kit` writes and checks the late kit, `make late-timing` times a routed database with its extraction rules, `make late-eco` runs the late kit ECO on the base's final database, `make late-signoff-run` signs it off, `make late-handoff` writes its views, `make claim-check` runs the claim bench, `make picture` draws the layout by unit, and `make model` runs the protocol models (Debian package rumur).
+It runs the sign-off command on the lock, design, bench, mutants and coverage, the flow through global placement with its checks, the floorplan and four-state checks with their self-tests on bad inputs, and the sign-off command's early run on the placed database. `make eco` runs the flow through detailed routing, extraction, the two ECO rounds and the setup fix, `make finish` adds fill, `make gds` streams the GDS, `make final-extract` extracts the final database and reports its timing, `make routed-picture` draws the GDS, `make handoff` writes the hand-off views, and `make signoff` does all of that from a clean checkout, runs the whole sign-off and the own checks, and then builds, checks and signs off the late kit ECO and writes the hand-off views of both kits, which takes hours. `make late-kit` writes and checks the late kit, `make late-timing` times a routed database with its extraction rules, `make late-eco` runs the late kit ECO on the base's final database, `make late-signoff-run` signs it off, `make late-handoff` writes its views, `make claim-check` runs the claim bench, `make picture` draws the layout by unit, and `make model` runs the protocol models (Debian package rumur).
 
 ## Documents
 
