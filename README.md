@@ -17,7 +17,7 @@ Main mends six defects that were found at the ports of release 1.1. Each has a t
 - `APB_STATUS` bit 0 read 0 in the first two `pclk` cycles after an APB reset while the core was in reset (`status_at_reset`).
 - `STATUS` bit 1 stayed set after `LINK_EN` was cleared with a full window (`window_full_clear`).
 
-The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO).
+The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO). The design, bench and flow files of this commit are those of 839448e, on which T38 ran; the commits after it change records and documents only.
 
 The base configuration of main is signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups), with every own check of the base passing and rejecting its bad input, and wrote the base's hand-off views. The late configuration of main is not signed off, because T38's late chain had not ended when this commit was made. Release 1.1 (4e72646) is the last commit whose two configurations are signed off. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
