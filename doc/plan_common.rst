@@ -47,7 +47,7 @@ The slave decodes the address in the setup cycle and registers ``apb_pready``, `
    * - Unmapped address
      - 2, with ``apb_pslverr``
    * - Core register while the core domain is seen in reset
-     - 2, with ``apb_pslverr``
+     - 2, with ``apb_pslverr``, or 4 when it begins in the first two cycles after an APB reset
    * - Core register, handshake idle
      - 6 to 8
    * - Core register, directly after another core access

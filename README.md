@@ -91,6 +91,7 @@ Open:
 - The worst base setup path at sign-off (+0.103 ns at ss, T38) runs from `u_rx_window/header_select_reg[150]` through the receive window's claim logic into `u_rx_window/slot_owner_reg[35]`, and the worst hold path (+0.078 ns at ff) from `ack_in_bitmap[24]` into `u_tx_window/port_bitmap_reg[24]` (`runs/t38_*.txt`).
 - Two mutants survive the bench, and the sign-off's mutants group passes with them: 20, the slot compare of the receive window's end report stuck at 1, and 103, `out_slot` of transmit lane 2 loading at every serializer edge; 106, `send_seq` of the scheduler without reset, is set aside by the check. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
 - The interface's rule for one word per cycle across blocks on `m_axis` holds only while the next block's words do not wait for a buffer bank; a run of one-word blocks or other lanes' writes can delay it by more than any fixed lead, and the bench measures it only as throughput.
+- A core reset that is asserted within the setup window of the `clk` edge that performs an APB read can leave `core_rdata` partly loaded while the `acknowledge` register gives a runt pulse, which the APB side could take as an acknowledgment and end the read with that word. This is the usual corner of an asynchronously asserted reset, found by reading the register block after the mends, and was not simulated; the interface's rule for a read cut by a core reset does not cover it.
 - DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density.
 - The ECO round's long-net step passes over a port among the slew or capacitance violators (b0b0c48). No run since has had a port among them, so that branch of the step has not run on a database.
 - The flow's clock report (`scripts/clock_report.tcl`, `make clock-arrivals`) undercounts the registers on port paths: it keeps one path to each output, so it finds 426 where sign-off finds 722 (T38). Its port-register figures carry that; the port skew that is signed off is sign-off's own.
