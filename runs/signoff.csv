@@ -38,16 +38,16 @@ lag_late,bench_m_axis_words_per_cycle,0.85
 lag_late,bench_steady_end_ns,111245
 lag_late,bench_steady_start_ns,32397
 lag_late,bench_tx_copies_per_block,1.093
-lag_late,cell_area_um2,831038
-lag_late,core_area_um2,6.15774e+06
-lag_late,die_area_um2,6.26532e+06
-lag_late,excepted_endpoints,4886
+lag_late,cell_area_um2,843132
+lag_late,core_area_um2,6.15681e+06
+lag_late,die_area_um2,6.26438e+06
+lag_late,excepted_endpoints,4880
 lag_late,exceptions,21
-lag_late,hold_slack_ns,0.081711
+lag_late,hold_slack_ns,0.055087
 lag_late,max_delays_ns,12.8
 lag_late,period_ns,12.8
-lag_late,power_mw,142.017
-lag_late,setup_slack_ns,0.135786
-lag_late,synth_cells,50917
-lag_late,timed_endpoints,52696
-lag_late,wire_length_um,6.91906e+06
+lag_late,power_mw,141.181
+lag_late,setup_slack_ns,0.06681
+lag_late,synth_cells,51055
+lag_late,timed_endpoints,52565
+lag_late,wire_length_um,7.11031e+06

@@ -19,7 +19,7 @@ Main mends six defects that were found at the ports of release 1.1. Each has a t
 
 The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO). The design, bench and flow files of this commit are those of 839448e, on which T38 ran; the commits after it change records and documents only.
 
-The base configuration of main is signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups), with every own check of the base passing and rejecting its bad input, and wrote the base's hand-off views. T39, `signoff run --release` of `lag` on T38's build folder, read SIGNOFF PASS (30 groups, record 28 of 28). The late configuration of main is not signed off, because T38's late chain had not ended when this commit was made. Release 1.1 (4e72646) is the last commit whose two configurations are signed off. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
+The base configuration of main is signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups), with every own check of the base passing and rejecting its bad input, and wrote the base's hand-off views. T39, `signoff run --release` of `lag` on T38's build folder, read SIGNOFF PASS (30 groups, record 28 of 28). The late configuration of main is not signed off: T38's late chain ran the late kit ECO on the new base, and its sign-off failed on slew alone, at two pins of one net at 1.633 ns against 1.5 ns (under Open and on the pending list). Release 1.1 (4e72646) is the last commit whose two configurations are signed off. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
 ## Release 1.1
 
@@ -53,7 +53,7 @@ Release 1.0 is commit 7846ad2, signed off in both configurations and superseded 
 
 ## Targets and results
 
-Base figures are those of main, from T38's sign-off (`make signoff`: every group, both modes, three corners, `--record`) and own checks. The late kit's figures are release 1.1's (T34), since main's late configuration is not signed off. `runs/signoff.csv` holds T38's `lag` rows and T34's `lag_late` rows, the worst base paths of each mode are in `runs/t38_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs are in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Base figures are those of main, from T38's sign-off (`make signoff`: every group, both modes, three corners, `--record`) and own checks. The late kit's figures are release 1.1's (T34), since main's late configuration is not signed off. `runs/signoff.csv` is T38's `--record` of both configurations, its `lag_late` rows from a late sign-off that failed on slew, the worst base paths of each mode are in `runs/t38_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs are in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
 | Target | Specification | Base of main (T38) | Late kit of release 1.1 (T34) |
 |---|---|---|---|
@@ -80,7 +80,7 @@ Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface
 In T38 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on the final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 765 flops, at least 829 bits through each), the chain order, the domain check (11,598 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. The banned-cell count read 11,754 in the base, and `make handoff` wrote the base's views.
 
 Open:
-- Main's late configuration is not signed off. T38 started its late chain on the new base, and the chain had not ended when this commit was made, so the late kit ECO of the mended RTL has no sign-off and no `signoff run --release` has run on main. The late figures in this README are release 1.1's.
+- Main's late configuration is not signed off. T38's late sign-off failed on slew at ss: `u_tx_arb1/_313_/Y`, an `a222oi_1`, and the input of the late slew stage's buffer on its net read 1.633 ns against 1.5 ns in both modes, and every other group passed (29 groups), with setup +0.067 ns, hold +0.055 ns, 141.18 mW, the port registers 0.424 ns from the mean and IR 0.33%. The net has a single load about 100 um from its driver, and the slew stage (`eco/late_slew.tcl`) puts each cluster's buffer at the cluster's centroid, here at the load, so the weak driver still drives the whole wire (1.62 ns before the stage). A buffer beside the driver for such a net is the fix; it is not made, and the late chain has not run with it. Both pins stand on the pending list. No `signoff run --release` has run on main's late configuration, and the late figures in this README are release 1.1's.
 - The `clk` mean arrival is 3.43 ns at ss on main's final database (T38; release 1.1: 3.36 ns), against the release 1.1 target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.21 ns at T37's, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
 - Global routing ends with 102 overflows in T37 (release 1.1: 113, 1.0: 53), against the release 1.1 target of 53 or fewer (on the pending list). In release 1.1 they lay in the row of tiles at the south banks' top edge, whose tiles hold the data pins and a 0.8 um strip of each bank and have a vertical capacity of 0 to 2, and release 1.0's tree stage on the same scan database repeated 1.0's 53 (G20) with the same nets in that row, so the new tree added no demand there (read from the guides and reports, not traced inside the router). `global_route -grid_origin` did not move the routing grid (G21, G22). All 22 congested tiles of T37's report lie in that row again, on SRAM data nets. Detailed routing then ends clean.
 - The floorplan sizes the core from the synthesized area, so main's die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, and the pins and banks that are placed from the core's edges and channels move with it. The integration notes give release 1.1's outline, pins and arrivals.
