@@ -15,6 +15,14 @@ set reports $::env(LAG_REPORTS)
 # into clusters of loads no wider than slew_cluster_span, and drives each
 # cluster through a buffer of its own at its centroid.
 #
+# A buffer at the centroid relieves the driver only of the loads' pin
+# capacitance; the wire up to the cluster stays on the driver. In T38 the
+# stage put the buffer of net u_tx_arb1/_125_, one load about 100 um from a
+# weak a222oi_1 whose output was itself over the limit, on that load, and
+# sign-off read the driver at 1.633 ns against 1.5. So where the driver's
+# own pin is over its limit and the loads form one cluster, the buffer goes
+# beside the driver and takes the whole wire.
+#
 # LAG_LATE_SLEW names the routed database, the prefix of its SPEF files and
 # the database that the stage writes.
 lassign $::env(LAG_LATE_SLEW) input spef output
@@ -37,6 +45,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
 set nets [dict create]
+set driver_over [dict create]
 # A clock net or a port's net is not split here; it is listed and left to
 # sign-off.
 set passed_over {}
@@ -52,6 +61,9 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
     continue
   }
   dict set nets [get_full_name $net] $net
+  if {[get_property $pin direction] eq "output"} {
+    dict set driver_over [get_full_name $net] [sta::pin_location $pin]
+  }
 }
 
 # Loads are split at the widest gap along the longer side of their box
@@ -95,11 +107,18 @@ dict for {name net} $nets {
     list $pin [expr {$x * 1e6}] [expr {$y * 1e6}]
   }]
   set groups [clusters $loads]
-  puts $report "$name: [llength $loads] loads in [llength $groups] clusters"
+  set at_driver [expr {[llength $groups] == 1 && [dict exists $driver_over $name]}]
+  puts $report "$name: [llength $loads] loads in [llength $groups] clusters[expr {$at_driver ? ", driver over its limit" : ""}]"
   foreach group $groups {
     set pins [lmap entry $group {lindex $entry 0}]
-    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    if {$at_driver} {
+      lassign [dict get $driver_over $name] x y
+      set x [expr {$x * 1e6}]
+      set y [expr {$y * 1e6}]
+    } else {
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    }
     set cell [expr {[llength $pins] > 4 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location [list $x $y] \
       -buffer_name ${tag}_$buffers -net_name ${tag}_net_$buffers
