@@ -1,31 +1,31 @@
 Integration notes
 =================
 
-``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. T30, the ``make signoff`` of release 1.1's flow, built both configurations from synthesis and signed off the base on the installed kit; its late configuration failed one sign-off item, the port registers' skew. T32 and T34 rebuilt the late configuration with the late ECO's port balance and slew stage, and T34 signed off both configurations of release 1.1 and wrote the hand-off views of both kits (see `Open items`_). Release 1.0, signed off on both kits by T25 and L12 and rebuilt by T28, is superseded. The figures below are those of release 1.1 (4e72646), T30's unless a run is named (T34 kept T30's base), the runs are recorded in Runs, and the limits that remain are under `Open items`_. Main mends six defects at the ports after release 1.1 and has its own layout, whose base T38 signed off. Its die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, so the pins and banks placed from the core's edges and channels move with it, and its ``clk`` registers arrive 3.433 ns after the pin's edge at ss on average. These notes give main's layout once both of its configurations are signed off.
+``lag`` is placed on the chip as one hard block on sky130hd. Its host streams enter on the west edge, its four PHY lanes on the east edge, and its acknowledgment, APB, clock and test pins on the south edge. Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros sit inside it in two rows, and a power grid on met4 and met5 covers it from edge to edge. The figures below are those of main's base, read from T38's final database or sign-off unless another run is named. T37 built that base from synthesis with the RTL that mends six defects at the ports of release 1.1 (4e72646), and T38 added the setup fix after the second ECO round, signed off the base and wrote its hand-off views (Runs, Port defects mended after release 1.1). The outline follows the synthesized area, so main's die is 0.46 um narrower than that of release 1.1, and the pins and banks that are placed from the core's edges and channels have moved with it. Main's late configuration is not yet signed off, and the late kit figures are still those of release 1.1 (see `Open items`_).
 
 Outline
 -------
 
 The floorplan stage computes the outline from the synthesized netlist at 45% starting utilization and a width to height ratio of 3:2. The outline therefore changes with each new synthesis. The die origin is at its south-west corner.
 
-==========================  ====================================================================
+==========================  ===================================================================================
 Quantity                    Value
-==========================  ====================================================================
-Die                         3059.00 um by 2048.16 um, 6,265,321 um2 (T30)
-Core                        3038.76 um by 2026.40 um from (10.12, 10.88) um (T30)
-Starting utilization        44.98% (T30)
-Cell area, SRAMs included   3,148,110 um2 without fill (T30)
-Transmit banks              north row at y = 1599.06 um (T30)
-Receive banks               south row at y = 32.76 um (T30)
-Bank columns                x = 30.36, 802.24, 1573.66 and 2345.54 um, each bank 683.1 um by 416.54 um (T30)
-==========================  ====================================================================
+==========================  ===================================================================================
+Die                         3058.54 um by 2048.16 um, 6,264,380 um2 (T38)
+Core                        3038.30 um by 2026.40 um from (10.12, 10.88) um (T38)
+Starting utilization        44.98% (T38)
+Cell area, SRAMs included   3,158,376 um2 without fill (T38)
+Transmit banks              north row at y = 1599.06 um (T38)
+Receive banks               south row at y = 32.76 um (T38)
+Bank columns                x = 30.36, 801.78, 1573.66 and 2345.08 um, each bank 683.1 um by 416.54 um (T38)
+==========================  ===================================================================================
 
 The locked goal holds the die area to at most 6,348,000 um2. The abstract obstructs nwell to met5 over the whole block, and the chip routes nothing over it.
 
 Pins
 ----
 
-Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T30.
+Pins sit on met3 on the east and west edges and on met2 on the south edge, each on the die boundary (met3 0.8 um by 0.3 um, met2 0.14 um by 0.49 um). Each group is spread evenly over its span in the order of its port list and by bit, snapped to the routing tracks. The east and west spans are the north or south half of the band between the macro rows, and the south spans are the mouths of the channels between the south-row macros. The positions are those of the final database of T38.
 
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 Group               Ports                                           Edge   Layer  Span (um)             Pins  Pin centres (um)
@@ -34,13 +34,13 @@ lanes transmit      ``lane_tx_*``                                   east   met3 
 lanes receive       ``lane_interval_start``, ``lane_rx_*``          east   met3   y 449.30 to 1024.18   77    y 453.22 to 1020.34
 host transmit       ``s_axis_*``                                    west   met3   y 1024.18 to 1599.06  39    y 1031.22 to 1591.54
 host receive        ``m_axis_*``                                    west   met3   y 449.30 to 1024.18   39    y 456.62 to 1016.94
-APB                 ``pclk``, ``presetn``, ``apb_*``                south  met2   x 713.46 to 802.24    83    x 714.15 to 801.55
-clock and test      ``clk``, ``rst_n``, ``test_mode``, ``scan_*``   south  met2   x 1485.34 to 1573.66  36    x 1485.57 to 1511.79
-acknowledgment out  ``ack_out_*``                                   south  met2   x 1485.34 to 1573.66  82    x 1512.71 to 1573.43
-acknowledgment in   ``ack_in_*``                                    south  met2   x 2256.76 to 2345.54  82    x 2257.45 to 2344.85
+APB                 ``pclk``, ``presetn``, ``apb_*``                south  met2   x 713.46 to 801.78    83    x 714.15 to 801.09
+clock and test      ``clk``, ``rst_n``, ``test_mode``, ``scan_*``   south  met2   x 1484.88 to 1573.66  36    x 1485.11 to 1511.79
+acknowledgment out  ``ack_out_*``                                   south  met2   x 1484.88 to 1573.66  82    x 1512.25 to 1573.43
+acknowledgment in   ``ack_in_*``                                    south  met2   x 2256.76 to 2345.08  82    x 2257.45 to 2344.39
 ==================  ==============================================  =====  =====  ====================  ====  ====================
 
-``clk`` is at x = 1485.57 um and ``pclk`` at x = 714.15 um. The abstract gives the position of each pin. Lane n uses bits 16n+15 to 16n of the data buses and bit n of the others.
+``clk`` is at x = 1485.11 um and ``pclk`` at x = 714.15 um (T38). The abstract gives the position of each pin. Lane n uses bits 16n+15 to 16n of the data buses and bit n of the others.
 
 Clocks and modes
 ----------------
@@ -56,19 +56,19 @@ pclk   20 ns         40 ns          0.6 ns             0.05 ns
 
 Mode func holds ``test_mode`` and ``scan_en`` at 0. Mode shift holds them and both resets at 1, with the tester driving both clock ports at 25 MHz. Port delays count from the mean clock arrival at the registers inside the block, not from the clock pin. The chip clock tree must therefore treat ``clk`` and ``pclk`` as sinks with the arrival times below.
 
-The arrivals are those of T30's final database, one corner in a session with that corner's extraction (``make clock-arrivals``, ``scripts/clock_corners.tcl``): the late arrival at the register clock pins, with the OCV derate, in ns.
+The arrivals are those of T38's final database, one corner in a session with that corner's extraction (``make clock-arrivals``, ``scripts/clock_corners.tcl``): the late arrival at the register clock pins, with the OCV derate, in ns.
 
-=====  ====================  ==================  ==================  ==================
-Clock  Registers             ss_100C_1v60        tt_025C_1v80        ff_n40C_1v95
-                             min / mean / max    min / mean / max    min / mean / max
-=====  ====================  ==================  ==================  ==================
-clk    all (11,523 pins)     2.79 / 3.36 / 4.45  1.61 / 1.89 / 2.44  1.08 / 1.25 / 1.57
-clk    on port paths (431)   2.85 / 3.19 / 3.52  1.64 / 1.81 / 2.01  1.09 / 1.20 / 1.33
-clk    SRAM clock pins (16)  2.83 / 3.16 / 3.47  1.64 / 1.81 / 1.99  1.10 / 1.21 / 1.32
-pclk   all (123)             1.62 / 1.63 / 1.64  0.89 / 0.89 / 0.90  0.58 / 0.58 / 0.59
-=====  ====================  ==================  ==================  ==================
+=====  ====================  =====================  =====================  =====================
+Clock  Registers             ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+                             min / mean / max       min / mean / max       min / mean / max
+=====  ====================  =====================  =====================  =====================
+clk    all (11,491 pins)     2.934 / 3.433 / 4.696  1.663 / 1.923 / 2.564  1.098 / 1.270 / 1.647
+clk    on port paths (426)   2.934 / 3.244 / 3.718  1.670 / 1.834 / 2.082  1.124 / 1.221 / 1.378
+clk    SRAM clock pins (16)  3.035 / 3.303 / 3.590  1.734 / 1.883 / 2.037  1.166 / 1.255 / 1.351
+pclk   all (123)             1.541 / 1.556 / 1.570  0.840 / 0.849 / 0.858  0.552 / 0.558 / 0.565
+=====  ====================  =====================  =====================  =====================
 
-The sign-off command's own figure of the mean ``clk`` arrival was 3.20 ns at ss, 1.80 ns at tt and 1.19 ns at ff in T30, and its check that holds the registers on port paths within 500 ps of that mean passed at 0.488 ns. Release 1.0's tree arrived at 4.73 ns at ss and 1.68 ns at ff at its tree stage (T28).
+The report takes one register for each output port, so it counts fewer registers on port paths than the sign-off command, which finds 722 on ``clk`` in T39. The sign-off command takes each arrival without the derate. Its own figure of the mean ``clk`` arrival is 3.275 ns at ss, 1.836 ns at tt and 1.214 ns at ff (T39, on T38's database), and its check that holds the registers on port paths within 500 ps of that mean passed at 0.477 ns at ss in T38.
 
 =========================================  ===================  ===================  =====
 Ports                                      Mode func            Mode shift           Load
@@ -83,7 +83,7 @@ Ports                                      Mode func            Mode shift      
 ``test_mode``, ``scan_en``                 held at 0            held at 1
 =========================================  ===================  ===================  =====
 
-Each figure is both the input and the output delay of its group, and minimum delays are 0. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Timing carries 5% on-chip variation on cells and nets and 10% on the SRAM arcs. In the hand-off SDC each delay is referred to a register clock pin inside the block (``u_rx_lane1/g_row[0].row_entry_reg[0]/CLK`` for ``clk`` in T30's views, ``u_regs/scratch_reg[0]/CLK`` for ``pclk``), which is how the mean arrival is kept.
+Each figure is both the input and the output delay of its group, and minimum delays are 0. Inputs are driven by ``sky130_fd_sc_hd__buf_4``. Timing carries 5% on-chip variation on cells and nets and 10% on the SRAM arcs. In the hand-off SDC each delay is referred to a register clock pin inside the block (``u_rx_lane0/g_row[1].row_entry_reg[0]/CLK`` for ``clk`` and ``u_regs/apb_prdata_reg[0]/CLK`` for ``pclk`` in T38's views), which is how the mean arrival is kept.
 
 The lane pins carry no logic between pin and register. The PHY must therefore raise ``lane_tx_ready`` whenever it can take a halfword, whether or not ``lane_tx_valid`` is 1, because a PHY that waits for valid stalls the lane for good (Interface, PHY lanes).
 
@@ -111,24 +111,24 @@ An APB reset alone leaves the core domain running with its register values. A co
 Power
 -----
 
-The block has one supply domain. ``VPWR`` and ``VGND`` are its only supply pins, and the ``vccd1`` and ``vssd1`` pins of the SRAMs and the ``VPB`` and ``VNB`` pins of the cells are joined to them inside. Each net is fed only at the ends of its met5 straps, where it has a pin of 5 um by 1.6 um on met5 at the west and the east die edge (T7).
+The block has one supply domain. ``VPWR`` and ``VGND`` are its only supply pins, and the ``vccd1`` and ``vssd1`` pins of the SRAMs and the ``VPB`` and ``VNB`` pins of the cells are joined to them inside. Each net is fed only at the ends of its met5 straps, where it has a pin of 5 um by 1.6 um on met5 at the west and the east die edge (T38).
 
 ====  =====  ====  ===================================================================
 Pin   Layer  Pins  Centres (um)
 ====  =====  ====  ===================================================================
-VPWR  met5   150   x = 2.5 and 3076.28, y = 29.48 + 27.2 k for k from 0 to 74
-VGND  met5   150   x = 2.5 and 3076.28, y = 24.48 + 27.2 k for k from 0 to 74
+VPWR  met5   148   x = 2.5 and 3056.04, y = 29.48 + 27.2 k for k from 0 to 73
+VGND  met5   150   x = 2.5 and 3056.04, y = 24.48 + 27.2 k for k from 0 to 74
 ====  =====  ====  ===================================================================
 
-The grid is built by ``flow/pdn.tcl`` from the widths and pitches in ``flow/settings.tcl``. Its straps run in pairs, each ``VPWR`` strap 5 um beyond its ``VGND`` strap (3.4 um apart). The counts are those of T7.
+The grid is built by ``flow/pdn.tcl`` from the widths and pitches in ``flow/settings.tcl``. Its straps run in pairs, each ``VPWR`` strap 5 um beyond its ``VGND`` strap (3.4 um apart). The top met5 ``VPWR`` strap is the exception. It lies at y = 2028.10 um, reaches neither die edge and therefore has no pin. Over each macro the met5 straps drop onto the macro's ``vccd1`` and ``vssd1`` columns. The positions and counts are those of T38's final database.
 
-=====  ==========  =======  ========  ===================================================================================
+=====  ==========  =======  ========  ================================================================================================
 Layer  Direction   Width    Pitch     Extent
-=====  ==========  =======  ========  ===================================================================================
+=====  ==========  =======  ========  ================================================================================================
 met1   rails       0.48 um  2.72 um   every standard cell row
-met4   vertical    1.6 um   54.28 um  57 pairs from x = 15.12 um and one more pair at x = 3057.06 um, each stopping 4 um short of the macros
-met5   horizontal  1.6 um   27.2 um   75 pairs from die edge to die edge, dropping onto each macro's ``vccd1`` and ``vssd1`` columns
-=====  ==========  =======  ========  ===================================================================================
+met4   vertical    1.6 um   54.28 um  56 pairs from x = 15.12 um and one more pair at x = 3036.82 um, broken where they cross a macro
+met5   horizontal  1.6 um   27.2 um   74 pairs from die edge to die edge, one more ``VGND`` strap at y = 2037.28 um and the top ``VPWR`` strap
+=====  ==========  =======  ========  ================================================================================================
 
 The specification limits static drop to 3% per rail with each SRAM taken as 6 mW. The drop is judged from the feed pins. The drop of the chip grid up to those pins adds to it, and the IR budget of the chip must be divided between the two levels.
 
@@ -140,10 +140,10 @@ sign-off, T7                                      144.4 mW      6.59 mV (0.37%) 
 sign-off, T8                                      144.3 mW      6.59 mV (0.37%)   not recorded
 sign-off, T16                                     147.0 mW      6.67 mV (0.37%)   6.41 mV (0.36%)
 sign-off, T25                                     145.7 mW      6.54 mV (0.36%)   6.42 mV (0.36%)
-sign-off, T30                                     138.8 mW      6.47 mV (0.36%)   6.33 mV (0.35%)
+sign-off, T38 (``VGND``: T39)                     137.95 mW     6.49 mV (0.36%)   6.29 mV (0.35%)
 ================================================  ============  ================  ================
 
-Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs. Of T30's 138.8 mW, 82.7 mW is in the eight SRAMs and 18.9 mW in the clock network, against 25.6 mW in T28 (Runs, Release 1.1 run).
+Of the 144.4 mW of T7, 82.7 mW is in the eight SRAMs. Of T38's 137.95 mW, 82.7 mW is in the eight SRAMs and 18.37 mW in the clock network of 1,675 cells (``make power-groups``).
 
 Scan
 ----
@@ -153,11 +153,11 @@ The design is full scan with 16 chains, stitched in placement order within each 
 ========  =====  ========  ========================================
 Chains    Clock  Flops     Ports
 ========  =====  ========  ========================================
-0 to 14   clk    767, 768  ``scan_in[14:0]``, ``scan_out[14:0]``
+0 to 14   clk    765       ``scan_in[14:0]``, ``scan_out[14:0]``
 15        pclk   123       ``scan_in[15]``, ``scan_out[15]``
 ========  =====  ========  ========================================
 
-The lengths are those of the chain report of T30 (11,630 flops). A full load takes 768 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.166 ns at ss) and hold (+0.066 ns at ff) in T30, and the scan shift check passed all 16 chains on T30's final database.
+The lengths are those of T38's final database (11,598 flops). A full load takes 765 shift cycles. To shift, ``test_mode`` and ``scan_en`` are held at 1, both resets are held inactive, and ``clk`` and ``pclk`` run at 25 MHz. Mode shift met setup (+2.168 ns at ss) and hold (+0.078 ns at ff) in T38, and the scan shift check passed all 16 chains on T38's final database.
 
 SRAM timing
 -----------
@@ -179,7 +179,7 @@ Read data follow the falling edge, 6.4 ns into the cycle. With the derate they a
 Late kit
 --------
 
-The late release of the kit is generated from the installed kit by ``make late-kit`` (see the chapter Late kit). The block keeps its outline, pins and SRAM placement in both kits.
+The late release of the kit is generated from the installed kit by ``make late-kit`` (see the chapter Late kit). The block keeps its outline, pins and SRAM placement in both kits. Main's late configuration is not yet signed off, so the run figures of this section are those of release 1.1 and earlier, each with its run.
 
 ========================================  ==============================================================================
 Item                                      Late kit against the installed kit
@@ -212,9 +212,10 @@ File                                                  Contents
 Open items
 ----------
 
-* The base passes every check of the sign-off command in both modes at every corner (T30, and T34 on the same database: setup +0.111 ns at ss, hold +0.066 ns at ff, no slew, capacitance or antenna miss). The worst hold path runs from ``scan_in[9]`` into ``u_rx_arb2/rdata_reg[18]/SCD``, and the registers on port paths lie within 0.488 ns of the mean clock arrival of all registers, against the bar of 0.5 ns.
-* The ``clk`` tree's mean arrival is 3.36 ns at ss, over the 3.0 ns that release 1.1 aimed at; the chip's tree must allow for the arrivals above.
-* On the late kit T34's build passes every check of the sign-off command (setup +0.136 ns at ss, hold +0.082 ns at ff, no slew, capacitance or antenna miss), with the registers on port paths within 0.389 ns of the mean clock arrival at ss, after the late ECO's 15 clock delay cells; without them T30's late build had them 0.552 ns from it.
-* Global routing ends with overflow (113 in T30, 53 in T28) at the south banks' pin edge; detailed routing ends clean.
-* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T30).
+* The base passes every check of the sign-off command in both modes at every corner (T38, and T39 on the same database), with setup +0.103 ns at ss, hold +0.078 ns at ff and no slew, capacitance or antenna miss. The worst hold path runs from ``ack_in_bitmap[24]`` into ``u_tx_window/port_bitmap_reg[24]``, and the registers on port paths lie within 0.477 ns of the mean clock arrival of all registers, against the bar of 0.5 ns.
+* The ``clk`` tree's mean arrival is 3.43 ns at ss (T38), over the 3.0 ns that release 1.1 aimed at. The chip's tree must allow for the arrivals above.
+* Main's late configuration is not signed off. T38's late sign-off failed on slew, and the late figures in these notes are those of release 1.1.
+* On the late kit, release 1.1's late build (T34) passes every check of the sign-off command (setup +0.136 ns at ss, hold +0.082 ns at ff, no slew, capacitance or antenna miss), with the registers on port paths within 0.389 ns of the mean clock arrival at ss, after the late ECO's 15 clock delay cells; without them T30's late build had them 0.552 ns from it.
+* Global routing ends with 102 overflows (T37's global route, which T38 kept), all in the row of tiles at the south banks' pin edge. Detailed routing ends clean.
+* DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T38).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.
