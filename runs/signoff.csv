@@ -43,11 +43,11 @@ lag_late,core_area_um2,6.15681e+06
 lag_late,die_area_um2,6.26438e+06
 lag_late,excepted_endpoints,4880
 lag_late,exceptions,21
-lag_late,hold_slack_ns,0.055087
+lag_late,hold_slack_ns,0.055096
 lag_late,max_delays_ns,12.8
 lag_late,period_ns,12.8
-lag_late,power_mw,141.181
-lag_late,setup_slack_ns,0.06681
+lag_late,power_mw,141.182
+lag_late,setup_slack_ns,0.066539
 lag_late,synth_cells,51055
 lag_late,timed_endpoints,52565
 lag_late,wire_length_um,7.11031e+06

@@ -17,9 +17,9 @@ Main mends six defects that were found at the ports of release 1.1. Each has a t
 - `APB_STATUS` bit 0 read 0 in the first two `pclk` cycles after an APB reset while the core was in reset (`status_at_reset`).
 - `STATUS` bit 1 stayed set after `LINK_EN` was cleared with a full window (`window_full_clear`).
 
-The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO). The design, bench and flow files of this commit are those of 839448e, on which T38 ran; the commits after it change records and documents only.
+The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO), and the late kit's slew stage buffers a net whose driver is over its limit beside the driver (Integration notes, Late kit). The design, bench and flow files of this commit are those of c7a3121, on which T41 ran; the commits after it change records and documents only.
 
-The base configuration of main is signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups), with every own check of the base passing and rejecting its bad input, and wrote the base's hand-off views. T39, `signoff run --release` of `lag` on T38's build folder, read SIGNOFF PASS (30 groups, record 28 of 28). The late configuration of main is not signed off: T38's late chain ran the late kit ECO on the new base, and its sign-off failed on slew alone, at two pins of one net at 1.633 ns against 1.5 ns (under Open and on the pending list). Release 1.1 (4e72646) is the last commit whose two configurations are signed off. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
+Both configurations of main are signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups); its late sign-off failed on slew at two pins of one net (1.633 ns against 1.5 ns). T41, `make signoff` of c7a3121 in the same build folder, kept the base and the late chain up to the second round, ran the mended slew stage, fill, GDS and extraction of the late configuration, and read SIGNOFF PASS for `lag` and, for `lag_late`, every group passing but electrical, which failed only on the two pending rows that T38 had needed and that no pin failed under any more. Every own check of both configurations passed and rejected its bad input, and both sets of hand-off views were written. With the rows removed, `signoff run --release` read SIGNOFF PASS for `lag` on T38's build folder (T39, 30 groups, record 28 of 28) and for `lag_late` on T41's (T42, 31 groups, record 28 of 28). No `make signoff` of c7a3121 has run from an empty build folder in one go. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
 ## Release 1.1
 
@@ -53,38 +53,38 @@ Release 1.0 is commit 7846ad2, signed off in both configurations and superseded 
 
 ## Targets and results
 
-Base figures are those of main, from T38's sign-off (`make signoff`: every group, both modes, three corners, `--record`) and own checks. The late kit's figures are release 1.1's (T34), since main's late configuration is not signed off. `runs/signoff.csv` is T38's `--record` of both configurations, its `lag_late` rows from a late sign-off that failed on slew, the worst base paths of each mode are in `runs/t38_*.txt` and the late ones in `runs/t34_late_*.txt`, and the runs are in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
+Figures are those of main, the base's from T38's sign-off and the late kit's from T41's (`make signoff`: every group, both modes, three corners, `--record`), with the own checks of each. T41 repeated T38's base figures on the same database. `runs/signoff.csv` is T41's `--record` of both configurations, the worst base paths of each mode are in `runs/t38_*.txt` and the late ones in `runs/t41_late_*.txt`, and the runs are in `runs/runs.rst`. The SRAM timing rests on its typical-only Liberty, so every timing figure is an estimate in that respect.
 
-| Target | Specification | Base of main (T38) | Late kit of release 1.1 (T34) |
+| Target | Specification | Base of main (T38) | Late kit of main (T41) |
 |---|---|---|---|
-| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.103 ns at ss in mode func | met in both modes at every corner, worst +0.136 ns at ss |
-| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.078 ns | met in both modes, worst +0.082 ns |
-| Clock-pin slew | 150 ps at tt | met, 133.2 ps at worst | met, 134.4 ps at worst |
-| Registers on port paths about the mean clock arrival | 500 ps | met, 0.477 ns at ss | met, 0.389 ns at ss |
-| Slew and capacitance | the library's limits | met, no pin over | met, no pin over |
+| Core clock, setup | 12.8 ns at ss_100C_1v60, 0.4 ns uncertainty | met in both modes at every corner, worst +0.103 ns at ss in mode func | met in both modes at every corner, worst +0.067 ns at ss |
+| Hold | ff_n40C_1v95, 50 ps uncertainty | met in both modes, worst +0.078 ns | met in both modes, worst +0.055 ns |
+| Clock-pin slew | 150 ps at tt | met, 133.2 ps at worst | met, 135.5 ps at worst |
+| Registers on port paths about the mean clock arrival | 500 ps | met, 0.477 ns at ss | met, 0.424 ns at ss |
+| Slew and capacitance | the library's limits | met, no pin over | met, no pin over (worst slew 1.077 ns at ss) |
 | Antennas | none | none | none |
 | DRC, LVS | clean | clean (SRAMs as black boxes, density not checked) | clean (same limits) |
 | Banned cells | none in the late kit | 11,754 in the base (`scripts/count_banned.tcl`) | 0 (`scripts/count_banned.tcl`, which rejects the base) |
 | Throughput | at most 32 cycles per new block | 30.81 cycles per block (bench run `test=workload`) | 30.81 |
 | Receive to acknowledgment | at most 5 cycles | worst 5 cycles in T38's workload run, 4 in the claim bench | the same RTL as its base |
-| Size | about 36,000 cells | 49,202 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 50,917 in the late kit's synthesis |
+| Size | about 36,000 cells | 49,202 cells at `LANE_FIFO_DEPTH` 16 with area-first mapping | 51,055 in the late kit's synthesis |
 | Starting utilization | 45%, 3:2 outline | 44.98%, core 3038.30 um by 2026.40 um, die 6,264,380 um2 (locked goal at most 6,348,000) | outline and pins of its base frozen |
 | Pin edges | lanes east, host streams west, acknowledgment and APB south | held by `scripts/check_floorplan.tcl` on the final database, with its self-test | frozen |
 | Layers | signals met1 to met4, grid met4 and met5 | routing check clean | routing check clean, SRAMs in the base's places (`scripts/check_macros_frozen.tcl`) |
-| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.49 mV) at 137.95 mW | 0.32% (5.84 mV) at 142.0 mW |
+| IR drop | 3% per rail, each SRAM at 6 mW | 0.36% (6.49 mV) at 137.95 mW | 0.33% (5.86 mV) at 141.18 mW |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL with the six port mends after release 1.1, the testbench with its reference model and a test for each mend, a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree, two ECO rounds and the setup fix, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, port register balance and slew stage, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), the sign-off of both configurations of release 1.0 and of release 1.1, each with its release runs, and the sign-off of main's base.
+Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface.rst`), the full RTL with the six port mends after release 1.1, the testbench with its reference model and a test for each mend, a claim bench of the receive lanes and window (`make claim-check`), mutants and coverage in CI, the constraints of both modes, the flow through global placement in CI with `signoff run --early` passing, the make flow from synthesis to GDS with the flow's own `clk` tree, two ECO rounds and the setup fix, the late kit (`make late-kit`), the late kit ECO chain with its SRAM output buffers, port register balance and slew stage, the hand-off views of both kits, the integration notes (`doc/integration.rst`), the power by group report (`make power-groups`) and the clock arrivals at three corners (`make clock-arrivals`), the sign-off of both configurations of release 1.0, of release 1.1 and of main, each with its release runs.
 
 In T38 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on the final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 765 flops, at least 829 bits through each), the chain order, the domain check (11,598 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. The banned-cell count read 11,754 in the base, and `make handoff` wrote the base's views.
 
 Open:
-- Main's late configuration is not signed off. T38's late sign-off failed on slew at ss: `u_tx_arb1/_313_/Y`, an `a222oi_1`, and the input of the late slew stage's buffer on its net read 1.633 ns against 1.5 ns in both modes, and every other group passed (29 groups), with setup +0.067 ns, hold +0.055 ns, 141.18 mW, the port registers 0.424 ns from the mean and IR 0.33%. The net has a single load about 100 um from its driver, and the slew stage (`eco/late_slew.tcl`) puts each cluster's buffer at the cluster's centroid, here at the load, so the weak driver still drives the whole wire (1.62 ns before the stage). A buffer beside the driver for such a net is the fix; it is not made, and the late chain has not run with it. Both pins stand on the pending list. No `signoff run --release` has run on main's late configuration, and the late figures in this README are release 1.1's.
+- Main's two configurations were built from one empty build folder in stages, not in one go: T37 from empty, then T38 and T41 in the same folder, each redoing only what had changed. A clean `make signoff` of c7a3121 takes about 5 h 30 min on this machine and has not run.
 - The `clk` mean arrival is 3.43 ns at ss on main's final database (T38; release 1.1: 3.36 ns), against the release 1.1 target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.21 ns at T37's, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
 - Global routing ends with 102 overflows in T37 (release 1.1: 113, 1.0: 53), against the release 1.1 target of 53 or fewer (on the pending list). In release 1.1 they lay in the row of tiles at the south banks' top edge, whose tiles hold the data pins and a 0.8 um strip of each bank and have a vertical capacity of 0 to 2, and release 1.0's tree stage on the same scan database repeated 1.0's 53 (G20) with the same nets in that row, so the new tree added no demand there (read from the guides and reports, not traced inside the router). `global_route -grid_origin` did not move the routing grid (G21, G22). All 22 congested tiles of T37's report lie in that row again, on SRAM data nets. Detailed routing then ends clean.
-- The floorplan sizes the core from the synthesized area, so main's die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, and the pins and banks that are placed from the core's edges and channels move with it. The integration notes give release 1.1's outline, pins and arrivals.
-- The tree's balancing put 36 clock delay cells in at T37's tree stage (release 1.1: 140), and the base's clock network has 1,675 cells (18.37 mW of 137.95 mW, `make power-groups` on T38); the late ECO of release 1.1 added 15 more delay cells in front of leaf buffers.
+- The floorplan sizes the core from the synthesized area, so main's die is 3058.54 um by 2048.16 um, 0.46 um narrower than release 1.1's, and the pins and banks that are placed from the core's edges and channels move with it. The integration notes give main's (T38, T41).
+- The tree's balancing put 36 clock delay cells in at T37's tree stage (release 1.1: 140), and the base's clock network has 1,675 cells (18.37 mW of 137.95 mW, `make power-groups` on T38); the late ECO added 18 more delay cells in front of leaf buffers (T38's late chain, which T41 kept; release 1.1: 15).
 - The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes, and its buffers are timed on the placement estimate, which in T37 left -0.040 ns at the final extraction. The setup fix after it sizes cells on the extraction and closed that (T38: +0.103 ns at sign-off), but the post-route repair is still not the single scripted round with no whole-block repair that was planned.
 - The cell count is 49,202 against the planned 36,000, with the lane FIFO depth at the low end of its range.
