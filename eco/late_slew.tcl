@@ -5,23 +5,14 @@ set reports $::env(LAG_REPORTS)
 # Slew repair after the late kit's ECO rounds, on the extraction of the
 # second round's routes.
 #
-# In T32 sign-off read 18 scan enable pins over the 1.5 ns slew limit at ss
-# on two nets, each a buf_16 driving 21 SCE pins in two clusters some
-# 1,000 um apart, one on each side of the driver (0.48 and 0.51 pF of
-# wire). The flow's long-net step saw both nets and left them: their loads'
-# centroid lies within 150 um of the driver, so it takes them for short
-# nets and sizes up a driver that is already the largest of its family. This
-# stage splits each net whose pins are over their slew or capacitance limit
-# into clusters of loads no wider than slew_cluster_span, and drives each
-# cluster through a buffer of its own at its centroid.
-#
-# A buffer at the centroid relieves the driver only of the loads' pin
-# capacitance; the wire up to the cluster stays on the driver. In T38 the
-# stage put the buffer of net u_tx_arb1/_125_, one load about 100 um from a
-# weak a222oi_1 whose output was itself over the limit, on that load, and
-# sign-off read the driver at 1.633 ns against 1.5. So where the driver's
-# own pin is over its limit and the loads form one cluster, the buffer goes
-# beside the driver and takes the whole wire.
+# The rounds' long-net step takes a net whose loads lie on both sides of its
+# driver for a short net, since their centroid lies near the driver, and only
+# sizes the driver. This stage splits each net whose pins are over their
+# slew or capacitance limit into clusters of loads no wider than
+# slew_cluster_span, and drives each cluster through a buffer of its own at
+# its centroid. A buffer at the loads leaves the wire up to them on the
+# driver, so where the driver's own pin is over its limit and the loads form
+# one cluster, the buffer goes beside the driver instead.
 #
 # LAG_LATE_SLEW names the routed database, the prefix of its SPEF files and
 # the database that the stage writes.
@@ -62,7 +53,7 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
   }
   dict set nets [get_full_name $net] $net
   if {[get_property $pin direction] eq "output"} {
-    dict set driver_over [get_full_name $net] [sta::pin_location $pin]
+    dict set driver_over [get_full_name $net] [lmap value [sta::pin_location $pin] {expr {$value * 1e6}}]
   }
 }
 
@@ -113,8 +104,6 @@ dict for {name net} $nets {
     set pins [lmap entry $group {lindex $entry 0}]
     if {$at_driver} {
       lassign [dict get $driver_over $name] x y
-      set x [expr {$x * 1e6}]
-      set y [expr {$y * 1e6}]
     } else {
       set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
