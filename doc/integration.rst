@@ -190,7 +190,7 @@ resistance, other layers, SRAM views      unchanged
 banned instances in the base              11,754 in the final database of T38 (10,968 drive-1 scan flops, 688 ``mux4``, 98 four-input AND-OR cells)
 ========================================  ==============================================================================
 
-The ECO (``eco/late.tcl``) works on a copy of the routed base database. It replaces each drive-1 scan flop with the drive-2 flop of the same function, which has the same pins and is one site wider. Each four-input AND-OR cell becomes the three-input cell of the same drive behind an ``or2`` or ``and2``, and each ``mux4`` becomes three ``mux2``. Each SRAM output net above 75% of the SRAM's 27.56 fF output limit at ss on the late extraction gets a ``buf_4`` beside the pin, so that the SRAM drives only that buffer (31 of 512 nets on T38's base). Since the late rules slow the clock tree's long nets, the registers on port paths can fall more than sign-off's 500 ps ahead of the mean clock arrival (0.552 ns in release 1.1's late sign-off without them, T30), so each clock driver whose port registers arrive more than 0.37 ns ahead of the mean at ss on the late extraction, with the 5% derate, gets a clock delay cell in front of its clock input (``eco/port_balance.tcl``; 18 ``clkdlybuf4s15_1`` on T38's base, in front of leaf buffers). The ECO then repairs timing on the late extraction, legalizes the changed cells with the other cells held, and routes the changed nets again. Two more rounds repeat the ECO of the flow with the late views, as in the base, the second on the extraction of the first one's routes. A last stage splits each net that is still over its slew or capacitance limit on the extraction of the second round's routes into clusters of loads no wider than 250 um, each behind its own buffer at the cluster's centroid, or beside the driver where the driver's own pin is over its limit and the loads form one cluster (``eco/late_slew.tcl``), since the rounds' long-net step takes a net whose loads lie on both sides of its driver for a short one (T32: two scan enable nets, 18 pins at up to 1.75 ns against 1.5 ns at ss). A buffer at a single load would leave a weak driver with the whole wire, which is why such a buffer goes beside the driver. In T41 the stage buffered three nets with four cells, two of them beside their drivers, and the worst slew at sign-off was 1.077 ns at ss. The late sign-off configuration keeps the same limits with pins, pin order and outline frozen, and a separate check holds the SRAM placement to that of the base. The late configuration reads the late kit's own synthesis of the same RTL as its reference, since the base's synthesized netlist holds cells that the late kit has no view of. On T25's base the chain ran as L10 and L11 (Runs, Late kit on the signed-off base), which left one SRAM output pin 0.06 fF over its limit, and with the SRAM output buffers as L12 (Runs, SRAM output buffers in the late kit), which passed every group.
+The ECO (``eco/late.tcl``) works on a copy of the routed base database. It replaces each drive-1 scan flop with the drive-2 flop of the same function, which has the same pins and is one site wider. Each four-input AND-OR cell becomes the three-input cell of the same drive behind an ``or2`` or ``and2``, and each ``mux4`` becomes three ``mux2``. Each SRAM output net above 75% of the SRAM's 27.56 fF output limit at ss on the late extraction gets a ``buf_4`` beside the pin, so that the SRAM drives only that buffer (31 of 512 nets on T38's base). Since the late rules slow the clock tree's long nets, the registers on port paths can fall more than sign-off's 500 ps ahead of the mean clock arrival (0.552 ns in release 1.1's late sign-off without them, T30), so each clock driver whose port registers arrive more than 0.37 ns ahead of the mean at ss on the late extraction, with the 5% derate, gets a clock delay cell in front of its clock input (``eco/port_balance.tcl``; 18 ``clkdlybuf4s15_1`` on T38's base, in front of leaf buffers). The ECO then repairs timing on the late extraction, legalizes the changed cells with the other cells held, and routes the changed nets again. Two more rounds repeat the ECO of the flow with the late views, as in the base, the second on the extraction of the first one's routes. A last stage splits each net that is still over its slew or capacitance limit on the extraction of the second round's routes into clusters of loads no wider than 250 um, each behind its own buffer at the cluster's centroid (``eco/late_slew.tcl``), since the rounds' long-net step takes a net whose loads lie on both sides of its driver for a short one (T32: two scan enable nets, 18 pins at up to 1.75 ns against 1.5 ns at ss). Where the driver's own pin is over its limit and the loads form one cluster, the buffer goes beside the driver instead, because a buffer at the loads would leave the driver with the whole wire. In T41 the stage buffered three nets with four cells, two of them beside their drivers, and the worst slew at sign-off was 1.077 ns at ss. The late sign-off configuration keeps the same limits with pins, pin order and outline frozen, and a separate check holds the SRAM placement to that of the base. The late configuration reads the late kit's own synthesis of the same RTL as its reference, since the base's synthesized netlist holds cells that the late kit has no view of. On T25's base the chain ran as L10 and L11 (Runs, Late kit on the signed-off base), which left one SRAM output pin 0.06 fF over its limit, and with the SRAM output buffers as L12 (Runs, SRAM output buffers in the late kit), which passed every group.
 
 Hand-off views
 --------------
@@ -214,7 +214,7 @@ Open items
 
 * The base passes every check of the sign-off command in both modes at every corner (T38, and T39 on the same database), with setup +0.103 ns at ss, hold +0.078 ns at ff and no slew, capacitance or antenna miss. The worst hold path runs from ``ack_in_bitmap[24]`` into ``u_tx_window/port_bitmap_reg[24]``, and the registers on port paths lie within 0.477 ns of the mean clock arrival of all registers, against the bar of 0.5 ns.
 * The ``clk`` tree's mean arrival is 3.43 ns at ss (T38), over the 3.0 ns that release 1.1 aimed at. The chip's tree must allow for the arrivals above.
-* On the late kit, main's late build (T41, and T42 on the same database) passes every check of the sign-off command (setup +0.067 ns at ss, hold +0.055 ns at ff, 141.18 mW, no slew, capacitance or antenna miss), with the registers on port paths within 0.424 ns of the mean clock arrival at ss after the late ECO's 18 clock delay cells.
+* On the late kit, main's late build (T41's database, T42's release run) passes every check of the sign-off command (setup +0.067 ns at ss, hold +0.055 ns at ff, 141.18 mW, no slew, capacitance or antenna miss), with the registers on port paths within 0.424 ns of the mean clock arrival at ss after the late ECO's 18 clock delay cells.
 * Global routing ends with 102 overflows (T37's global route, which T38 kept), all in the row of tiles at the south banks' pin edge. Detailed routing ends clean.
 * DRC and LVS passed with the SRAMs as black boxes, and DRC did not check density (T38).
 * No chip-level router has read the abstract yet, and pin access through its obstructions is unchecked.

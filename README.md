@@ -17,7 +17,7 @@ Main mends six defects that were found at the ports of release 1.1. Each has a t
 - `APB_STATUS` bit 0 read 0 in the first two `pclk` cycles after an APB reset while the core was in reset (`status_at_reset`).
 - `STATUS` bit 1 stayed set after `LINK_EN` was cleared with a full window (`window_full_clear`).
 
-The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO), and the late kit's slew stage buffers a net whose driver is over its limit beside the driver (Integration notes, Late kit). The design, bench and flow files of this commit are those of c7a3121, on which T41 ran; the commits after it change records and documents only.
+The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO), and the late kit's slew stage buffers a net whose driver is over its limit beside the driver (Integration notes, Late kit). The design, bench and flow files of this commit are those of c7a3121, on which T41 ran, but for `eco/late_slew.tcl`, whose comment and driver-location arithmetic were rewritten in 5750ef1. On T41's input that stage writes a DEF identical to T41's and the same nets report and timing (V3; Runs, Port defects mended after release 1.1). The other commits after c7a3121 change records and documents only.
 
 Both configurations of main are signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups); its late sign-off failed on slew at two pins of one net (1.633 ns against 1.5 ns). T41, `make signoff` of c7a3121 in the same build folder, kept the base and the late chain up to the second round, ran the mended slew stage, fill, GDS and extraction of the late configuration, and read SIGNOFF PASS for `lag` and, for `lag_late`, every group passing but electrical, which failed only on the two pending rows that T38 had needed and that no pin failed under any more. Every own check of both configurations passed and rejected its bad input, and both sets of hand-off views were written. With the rows removed, `signoff run --release` read SIGNOFF PASS for `lag` on T38's build folder (T39, 30 groups, record 28 of 28) and for `lag_late` on T41's (T42, 31 groups, record 28 of 28). No `make signoff` of c7a3121 has run from an empty build folder in one go. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
@@ -79,6 +79,8 @@ Closed: the specification (`doc/plan.rst` with its unit chapters, `doc/interface
 
 In T38 every group of the sign-off command passed for the base in both modes at every corner: lock, design, size, structure, equivalence, bench, antennas, placement, crossings, coverage, power, electrical, parasitics, slack, corners, grid, macros, IR drop, constrained, clocks, exceptions, sdc, the comparison with the RTL, routing, LVS, the gate-level bench, mutants, DRC and goals. The own checks ran on the final database and passed, each rejecting its bad inputs: the scan shift through all 16 chains (the longest 765 flops, at least 829 bits through each), the chain order, the domain check (11,598 flops, 15 chains on `clk`, one on `pclk`), the four-state check, the floorplan and pin check, the claim bench (worst acknowledgment latency 4 cycles over 833 blocks), the acknowledgment latency of the workload run (5 cycles at worst) and the power by group report's table check. The banned-cell count read 11,754 in the base, and `make handoff` wrote the base's views.
 
+In T42, the release run on T41's late database, every group passed for the late configuration (31 groups, the frozen outline and pins and the record included). In T41 the late own checks passed, each rejecting its bad input: no banned cell (the base's 11,754 rejected) and the eight SRAMs in the base's places (moved banks rejected), and `make late-handoff` wrote the late views.
+
 Open:
 - Main's two configurations were built from one empty build folder in stages, not in one go: T37 from empty, then T38 and T41 in the same folder, each redoing only what had changed. A clean `make signoff` of c7a3121 takes about 5 h 30 min on this machine and has not run.
 - The `clk` mean arrival is 3.43 ns at ss on main's final database (T38; release 1.1: 3.36 ns), against the release 1.1 target of 3.0 ns (on the pending list). Three trees missed it: the tree builder's binary tree (4.73 ns at T28's tree stage), the builder's tree with the gated nets driven by their gates (3.71 to 3.80 ns at the tree stage, C11 to C15) and the flow's own tree (3.17 ns at T30's tree stage, 3.21 ns at T37's, 3.042 ns at best in a tree-only trial, C28). The flow's tree has six levels of 0.3 to 0.7 ns at ss across a block of 3.06 by 2.05 mm, and the routed upper levels are heavier than the estimate that groups them; a grouping that allows for the routed wire, or stronger cells at the rib, is the next thing to try.
@@ -88,7 +90,8 @@ Open:
 - The flow's long-net step (`flow/eco.tcl`) takes a net whose loads lie on both sides of its driver for a short net and leaves it, as the late slew stage found (T32). The late chain splits such nets in a stage of its own; the base's step is unchanged, since no base net has been over its limit at sign-off.
 - The second ECO round, in the base and in the late chain, runs the flow's repair on the whole block again, on the extraction of the first round's routes, and its buffers are timed on the placement estimate, which in T37 left -0.040 ns at the final extraction. The setup fix after it sizes cells on the extraction and closed that (T38: +0.103 ns at sign-off), but the post-route repair is still not the single scripted round with no whole-block repair that was planned.
 - The cell count is 49,202 against the planned 36,000, with the lane FIFO depth at the low end of its range.
-- The worst base setup path at sign-off (+0.103 ns at ss, T38) runs from `u_rx_window/header_select_reg[150]` through the receive window's claim logic into `u_rx_window/slot_owner_reg[35]`, and the worst hold path (+0.078 ns at ff) from `ack_in_bitmap[24]` into `u_tx_window/port_bitmap_reg[24]` (`runs/t38_*.txt`).
+- The worst base setup path at sign-off (+0.103 ns at ss, T38) runs from `u_rx_window/header_select_reg[150]` through the receive window's claim logic into `u_rx_window/slot_owner_reg[35]`, and the worst hold path (+0.078 ns at ff) from `ack_in_bitmap[24]` into `u_tx_window/port_bitmap_reg[24]` (`runs/t38_*.txt`). In the late configuration (T41) the worst setup path (+0.067 ns at ss) runs from `lane_tx_ready[0]` into the clock gate of transmit lane 0's serializer, and the worst hold path (+0.055 ns at ff) from `scan_in[4]` into `u_rx_arb3/rdata_reg[0]/SCD` (`runs/t41_late_*.txt`).
+- The late slew stage puts a buffer beside the driver only when the driver's pin is over its limit and the loads form one cluster. A net with an over-limit driver and several clusters keeps its buffers at the clusters, so the driver still drives the wire to each of them. In T41 one such net (`rx_rdata[121]`, two clusters) passed sign-off that way, and the case has no rule of its own.
 - Two mutants survive the bench, and the sign-off's mutants group passes with them: 20, the slot compare of the receive window's end report stuck at 1, and 103, `out_slot` of transmit lane 2 loading at every serializer edge; 106, `send_seq` of the scheduler without reset, is set aside by the check. `doc/verification.rst` (Mutants) gives for each why no port differs in any cycle.
 - The interface's rule for one word per cycle across blocks on `m_axis` holds only while the next block's words do not wait for a buffer bank; a run of one-word blocks or other lanes' writes can delay it by more than any fixed lead, and the bench measures it only as throughput.
 - A core reset that is asserted within the setup window of the `clk` edge that performs an APB read can leave `core_rdata` partly loaded while the `acknowledge` register gives a runt pulse, which the APB side could take as an acknowledgment and end the read with that word. This is the usual corner of an asynchronously asserted reset, found by reading the register block after the mends, and was not simulated; the interface's rule for a read cut by a core reset does not cover it.
