@@ -19,7 +19,7 @@ Main mends six defects that were found at the ports of release 1.1. Each has a t
 
 The interface also closes seven points that it had left open: when `ack_in_ready` and `lane_rx_ready` rise after reset, which closed blocks an acknowledgment sees, when a new `RESEND_TIMEOUT` applies, what `TX_STATE` and `RX_STATE` read while the link is disabled, the spare bytes of a frame's last word, repeated acknowledgments, and how early the next block must arrive for `m_axis` to give one word per cycle across a block boundary. The flow gains a setup fix stage after the second ECO round (Physical design, ECO), and the late kit's slew stage buffers a net whose driver is over its limit beside the driver (Integration notes, Late kit). The design, bench and flow files of this commit are those of c7a3121, on which T41 ran, but for `eco/late_slew.tcl`, whose comment and driver-location arithmetic were rewritten in 5750ef1. On T41's input that stage writes a DEF identical to T41's and the same nets report and timing (V3; Runs, Port defects mended after release 1.1). The other commits after c7a3121 change records and documents only.
 
-Both configurations of main are signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups); its late sign-off failed on slew at two pins of one net (1.633 ns against 1.5 ns). T41, `make signoff` of c7a3121 in the same build folder, kept the base and the late chain up to the second round, ran the mended slew stage, fill, GDS and extraction of the late configuration, and read SIGNOFF PASS for `lag` and, for `lag_late`, every group passing but electrical, which failed only on the two pending rows that T38 had needed and that no pin failed under any more. Every own check of both configurations passed and rejected its bad input, and both sets of hand-off views were written. With the rows removed, `signoff run --release` read SIGNOFF PASS for `lag` on T38's build folder (T39, 30 groups, record 28 of 28) and for `lag_late` on T41's (T42, 31 groups, record 28 of 28). No `make signoff` of c7a3121 has run from an empty build folder in one go. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
+Both configurations of main are signed off. T37, `make signoff FLOW_THREADS=8 THREADS=7` of 0ce8df7 from an empty build folder and an empty home folder, built the base through the second ECO round, and its sign-off failed on setup alone (-0.038 ns). T38, `make signoff` of 839448e in T37's build folder, found every stage up to the second round unchanged by digest, ran the setup fix, fill, GDS and extraction, and read SIGNOFF PASS for `lag` (29 groups); its late sign-off failed on slew at two pins of one net (1.633 ns against 1.5 ns). T41, `make signoff` of c7a3121 in the same build folder, kept the base and the late chain up to the second round, ran the mended slew stage, fill, GDS and extraction of the late configuration, and read SIGNOFF PASS for `lag` and, for `lag_late`, every group passing but electrical, which failed only on the two pending rows that T38 had needed and that no pin failed under any more. Every own check of both configurations passed and rejected its bad input, and both sets of hand-off views were written. `signoff run --release` read SIGNOFF PASS for `lag` on T38's build folder (T39, 30 groups, record 28 of 28) and, with the two rows removed, for `lag_late` on T41's (T42, 31 groups, record 28 of 28). No `make signoff` of c7a3121 has run from an empty build folder in one go. The runs are in `runs/runs.rst` (Port defects mended after release 1.1).
 
 ## Release 1.1
 
